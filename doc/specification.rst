@@ -1,0 +1,418 @@
+Baryte-CNR specification
+========================
+
+Baryte-CNR is the chirp-nonlinearity resampler of an FMCW lidar receiver. It
+sits between the receiver's AFE decimator and the range FFT. It takes dechirped
+beat samples, corrects the chirp nonlinearity in the frequency domain and sends
+the corrected samples on. Every block of 1024 samples is transformed, each bin
+is rotated by its own phase from a loaded table, and the block is transformed
+back. Overlap-save with a 256-sample overlap makes the block transform a
+continuous filter, so 768 samples leave for every 768 that arrive.
+
+The block is a hard macro on IHP SG13G2, clocked at 130 MHz (7.69 ns) at the
+slow corner (1.08 V, 125 C). It is built in two levels. The FFT engine
+``cnr_engine`` is hardened once and placed twice, and the top level ``cnr_top``
+holds the nine SRAM macros and every other unit. The number of engines is the
+parameter ``ENGINES`` of ``cnr_top``. It is 2, which synthesis showed to be
+nearest the planned size (see the run records). One engine cannot sustain the
+decimated ADC rate, and three engines would give six lanes into four banks.
+
+Data flow
+---------
+
+.. table:: Units
+
+   ===================  ============  ==========================================================
+   Unit                 Level         Function
+   ===================  ============  ==========================================================
+   Input port           top           Splits the input stream into samples and configuration beats, parses packets
+   Dechirp              top           Rotates each sample by the conjugate of its phase error, at half scale
+   Input ring           top           Four 512x32 two-port banks, 2048 samples
+   Scheduler            top           Starts blocks and passes, hands sub-transforms to the engines in pairs
+   Bank switch          top           Registered paths between engine lanes, output unit and the eight banks
+   Phase table          top           One 256x64 single-port table with its load, read and arbitration logic
+   Output unit          top           Reads a finished block in natural order, drops the overlap, sends 768 samples
+   FFT engine           cnr_engine    Register file, radix-4/radix-2 butterfly, coefficient units, sequencer
+   ===================  ============  ==========================================================
+
+Samples enter on the west edge, pass through the dechirp into the input ring,
+are transformed by the engines through the transpose buffer in three passes,
+and leave from the output unit on the east edge.
+
+Number formats
+--------------
+
+All internal samples are complex, with 16-bit two's complement I and Q packed
+into one 32-bit word (I in bits 15 to 0, Q in bits 31 to 16). Coefficients
+(cosine and sine values, twiddles) are 16-bit two's complement with 15
+fraction bits.
+
+Two operators are used throughout.
+
+``rnd(x, n)``
+   Divides the integer ``x`` by 2^n and rounds to nearest, ties away from
+   zero: ``sign(x) * floor((|x| + 2^(n-1)) / 2^n)``. For ``n = 0`` it returns
+   ``x``.
+
+``sat(x)``
+   Limits ``x`` to the 16-bit range -32768 to 32767.
+
+Every product is rounded with ``rnd`` before it is summed, and every sum is
+saturated with ``sat``. A rounded product is kept at full width until its sum
+is saturated.
+
+Complex coefficient multiply
+   ``mul(a, w, n)`` multiplies the sample ``a = ar + j ai`` by the coefficient
+   ``w = c + j s``::
+
+      re = sat(rnd(ar * c, n) - rnd(ai * s, n))
+      im = sat(rnd(ar * s, n) + rnd(ai * c, n))
+
+   The engines use ``n = 15``. The dechirp uses ``n = 16``, which writes the
+   rotated sample at half the input scale.
+
+Cosine and sine generator
+-------------------------
+
+One generator design serves the dechirp, the twiddles and the rotator. It maps
+a 16-bit phase ``p`` in turns (one turn is 65536) to ``gen(p) = (c, s)``, an
+approximation of ``32767 * (cos, sin)(2 pi p / 65536)``.
+
+The quarter-wave table has 257 entries::
+
+   T[i] = round(32767 * sin(2 pi i / 1024)),  i = 0 .. 256
+
+where ``round`` is to nearest, ties away from zero, computed in double
+precision. ``T[0] = 0`` and ``T[256] = 32767``.
+
+The phase is split into a coarse index ``k = p[15:6]``, with quadrant
+``q = k[9:8]`` and table index ``i = k[7:0]``, and a fine part ``f = p[5:0]``.
+
+.. table:: Coarse values by quadrant
+
+   ====  ===============  ===============
+   q     S0               C0
+   ====  ===============  ===============
+   0     T[i]             T[256 - i]
+   1     T[256 - i]       -T[i]
+   2     -T[i]            -T[256 - i]
+   3     -T[256 - i]      T[i]
+   ====  ===============  ===============
+
+The fine part corrects to first order. The angle step is
+``d = 201 * f`` (0 to 12663), where 201 is 2 pi * 32 rounded, so that the
+fine angle in radians is ``d / 2^21``::
+
+   c = sat(C0 - rnd(S0 * d, 21))
+   s = sat(S0 + rnd(C0 * d, 21))
+
+The twiddles of 32-point and 1024-point transforms are multiples of 64 in
+``p``, so ``f = 0`` and they carry no correction error.
+
+Engine coefficient rule
+   In the engines, a coefficient whose phase is 0 is applied as an exact
+   identity, without a multiply. Every other engine coefficient is
+   ``mul(a, gen(p), 15)``. The dechirp always multiplies.
+
+Dechirp
+-------
+
+Each sample beat carries ``I = tdata[11:0]`` and ``Q = tdata[23:12]`` as
+12-bit two's complement, and the reference-phase error in ``tdata[47:24]`` as
+24 bits in turns with 8 integer and 16 fraction bits. Only the fraction
+``phi = tdata[39:24]`` is used. The register ``DECHIRP_OFFSET`` is added::
+
+   p     = (-(phi + DECHIRP_OFFSET)) mod 65536
+   x     = mul(I + j Q, gen(p), 16)
+
+So the sample is rotated by the conjugate of its phase and halved. The halving
+keeps a full-scale tone at a bin centre at 32,752 after the forward transform,
+where 2047 at full scale would give 65,504 and saturate. An input whose
+magnitude exceeds 2048 can still clip in the transform.
+
+The rotated sample with index ``s`` (counted from 0 after reset) is written to
+ring slot ``s mod 2048``.
+
+Block transform
+---------------
+
+Block ``b`` (counted from 0 after reset) is the 1024 samples
+``x[n] = sample(768 b - 256 + n)``, ``n = 0 .. 1023``. A sample with a
+negative index, which only block 0 has, reads as zero. So the first block is
+processed as if preceded by 256 zero samples, and the first 768 inputs give
+the first 768 outputs.
+
+The 1024-point transform is done as 32 x 32. With ``n = 32 n1 + n2`` and
+``k = k1 + 32 k2`` the forward transform is::
+
+   Y[k1, n2]       = W1024^(n2 k1) * sum_n1 x[32 n1 + n2] W32^(n1 k1)
+   X[k1 + 32 k2]   = sum_n2 Y[k1, n2] W32^(n2 k2)
+
+and with ``m = m1 + 32 m2`` the inverse of the rotated bins
+``Z[k] = X[k] exp(-j theta_k)`` is::
+
+   U[k1, m1]       = W1024^(-k1 m1) * sum_k2 Z[k1 + 32 k2] W32^(-m1 k2)
+   y[m1 + 32 m2]   = sum_k1 U[k1, m1] W32^(-m2 k1)
+
+where ``WN = exp(-2 pi j / N)``.
+
+32-point transform
+~~~~~~~~~~~~~~~~~~
+
+Every sum above is one 32-point decimation-in-frequency transform
+``dif(a, dir, h, out)`` of a vector ``a[0..31]`` in natural order. ``dir`` is
+forward or inverse, ``h = (h1, h2, h3)`` says which stages halve, and
+``out(k)`` is the phase of the coefficient applied to output ``k``. A stage
+that halves applies ``rnd(., 1)`` to each exact sum before ``sat``. Let
+``w = -j`` for forward and ``+j`` for inverse, and let ``sg = -1`` for forward
+and ``+1`` for inverse.
+
+Stage 1, radix 4
+   For ``m = 0 .. 7``, with inputs ``a[m + 8 l]`` for ``l = 0 .. 3``:
+   ``y_q = sat(rnd(sum_l a[m + 8 l] w^(l q), h1))`` for ``q = 0 .. 3``, then
+   ``z[m + 8 q] = y_q`` times the coefficient of phase
+   ``(sg * 2048 * q * m) mod 65536``.
+
+Stage 2, radix 4
+   For each group ``g = 0 .. 3`` and ``m = 0, 1``, with inputs
+   ``z[8 g + m + 2 l]``: ``y_r = sat(rnd(sum_l z[8 g + m + 2 l] w^(l r), h2))``,
+   then ``u[8 g + m + 2 r] = y_r`` times the coefficient of phase
+   ``(sg * 8192 * r * m) mod 65536``.
+
+Stage 3, radix 2
+   For ``b = 0 .. 15``:
+   ``v[2 b] = sat(rnd(u[2 b] + u[2 b + 1], h3))`` and
+   ``v[2 b + 1] = sat(rnd(u[2 b] - u[2 b + 1], h3))``.
+
+Output
+   Position ``p = 8 q + 2 r + s`` holds output ``k = q + 4 r + 16 s``, which is
+   ``v[p]`` times the coefficient of phase ``out(k)``.
+
+The exact sums of stage 1 and 2 need 18 bits, and those of stage 3 need 17.
+The multiplication by ``w^(l q)`` only swaps and negates, and is exact.
+Where the registers hold each value is the engine's choice.
+
+Passes
+~~~~~~
+
+The three passes run through one half of the transpose buffer, a 32 x 32
+array whose element ``(r, c)`` is row ``r`` and column ``c``.
+
+.. table:: Passes
+
+   ====  ================  ============================  ==================  ======================================  ===========  ==========================
+   Pass  Job index j       Loads (element e)             Transforms          Output coefficient phase ``out(k)``     Stores       Element of the store
+   ====  ================  ============================  ==================  ======================================  ===========  ==========================
+   1     column ``n2``     ring sample ``32 e + j``      forward, h=(1,1,0)  ``(-64 j k) mod 65536``                 ``(k, j)``   ``k1 = k``
+   2     row ``k1``        ``(j, e)``, ``n2 = e``        forward, h=(1,1,1)  ``(-theta_(j + 32 k)) mod 65536``       (kept)       (none)
+   2     row ``k1``        (the forward result)          inverse, h=(1,1,0)  ``(64 j k) mod 65536``                  ``(j, k)``   ``m1 = k``
+   3     column ``m1``     ``(e, j)``, ``k1 = e``        inverse, h=(1,1,1)  0                                       ``(k, j)``   ``m2 = k``
+   ====  ================  ============================  ==================  ======================================  ===========  ==========================
+
+In pass 2 the forward result of row ``k1`` stays in the register file, its
+output ``k`` being ``Z[k1 + 32 k]``, and the inverse transform takes it as its
+natural-order input. When the rotator is off (``ROTATOR_ENABLE = 0``) the
+rotation phases are 0. Across the forward transform there are five halvings,
+and five across the inverse, so the forward result is the DFT over 32 and the
+block comes back at the scale that the dechirp wrote.
+
+Output sample ``m`` of block ``b`` is ``y[m]``, at position
+``(m >> 5, m & 31)``. Samples ``m = 0 .. 255`` are the overlap and are
+dropped, so block ``b`` sends the corrected samples ``768 b`` to
+``768 b + 767``.
+
+Memories
+--------
+
+All macros stand behind wrappers (``cnr_bank``, ``cnr_phase_ram``). The
+wrappers tie A_DLY and B_DLY to 1, the BIST inputs inactive, and the banks'
+byte masks to full words.
+
+.. table:: Macros
+
+   ====================  ===============================  ==================  ==========================================
+   Instances             Macro                            Use                 Ports
+   ====================  ===============================  ==================  ==========================================
+   ``u_ring_bank[0..3]``   RM_IHPSG13_2P_512x32_c2_bm_bist  input ring          A writes from the dechirp, B reads for pass 1
+   ``u_xpose_bank[0..3]``  RM_IHPSG13_2P_512x32_c2_bm_bist  transpose buffer    A writes from the engines, B reads for the engines and the output unit
+   ``u_phase_ram``         RM_IHPSG13_1P_256x64_c2_bm_bist  phase table         writes from configuration, reads for pass 2
+   ====================  ===============================  ==================  ==========================================
+
+Bank skew
+   Ring slot ``a`` (0 to 2047) has row ``R = a >> 5`` and column
+   ``C = a & 31``. It lies in bank ``(R + C) & 3`` at word ``8 R + (C >> 2)``.
+   Transpose element ``(r, c)`` of half ``h`` lies in bank ``(r + c) & 3`` at
+   word ``256 h + 8 r + (c >> 2)``. Block ``b`` uses half ``b & 1``.
+
+   Four consecutive elements of a row or a column therefore lie in four
+   different banks. Block ``b`` starts at slot ``(768 b - 256) mod 2048``, a
+   multiple of 32, so a pass-1 column read walks consecutive ring rows.
+
+Phase table
+   Word ``8 k1 + w`` holds the phases of bins ``k1 + 32 (4 w + i)`` for lanes
+   ``i = 0 .. 3``, lane ``i`` in bits ``16 i + 15`` to ``16 i``. A row ``k1``
+   of pass 2 reads its eight consecutive words. Reset does not clear the
+   table, which you must load before the first block reaches pass 2.
+
+SRAM timing
+   The banks' clock-to-output is 6.62 ns at the slow corner, which leaves no
+   time for wire or logic. Every read-data bit is registered beside its pin
+   before any selection, and the nine macros are clocked from an early branch
+   of the tree, about 1.5 ns ahead of the registers around them. The table's
+   read data is also registered at the macro (5.2 ns clock-to-output).
+
+Collisions
+   The macros have no collision handling. A write to a word reaches port A
+   in a later cycle than any read of that word reaches port B. The testbench
+   asserts, for every bank, that no cycle has a read and a write of one
+   address, and that no port has two requests.
+
+Engines
+-------
+
+The register file has 64 entries of 32 bits, with four read and four write
+ports for the butterfly and two of each for the lanes. It holds two sets of
+32 entries, and the engine alternates between them, so that a stage of one
+set issues while the previous stage of the other set is still in the loop.
+Every entry is written through its own clock gate.
+
+A register-file read reaches the butterfly's input registers in one cycle.
+From a register-file read to the write-back of its result the butterfly takes
+at most 8 cycles.
+
+Engine ports
+~~~~~~~~~~~~
+
+The functional ports are registered inside the engine, ``rst_n`` included.
+The clock and scan ports are not, so that ``scan_en`` reaches every flop and
+clock gate through buffers only. Lane ``L`` of a lane bus uses the ``L``-th
+slice (for ``load_element``, bits ``5 L + 4`` to ``5 L``).
+
+.. table:: cnr_engine ports
+
+   ======================  =====  =====  ===============================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ===============================================================
+   ``clk``                 in     1      Clock
+   ``rst_n``               in     1      Synchronous reset, active low, registered once inside
+   ``scan_en``             in     1      Scan shift enable
+   ``scan_in``             in     4      Scan chain inputs
+   ``scan_out``            out    4      Scan chain outputs
+   ``job_start``           in     1      Starts a job, in a cycle with ``job_ready`` high
+   ``job_pass``            in     2      Pass of the job, 0 to 2 for passes 1 to 3
+   ``job_index``           in     5      Sub-transform index ``j``
+   ``job_rotate``          in     1      Pass 2 only: 1 applies the table phases, 0 rotates by 0
+   ``job_ready``           out    1      The engine takes a job in this cycle
+   ``job_done``            out    1      One cycle, with the last store of a job
+   ``load_valid``          out    2      Load request, one bit a lane
+   ``load_element``        out    10     Element index ``e`` of the request
+   ``load_entry``          out    12     Register-file entry that the data goes to
+   ``load_return_valid``   in     2      Load return
+   ``load_return_entry``   in     12     Entry of the returned data
+   ``load_return_data``    in     64     Returned element
+   ``store_valid``         out    2      Store, one bit a lane
+   ``store_element``       out    10     Element index of the store
+   ``store_data``          out    64     Stored element
+   ``phase_request``       out    1      One cycle: asks for the eight phase words of a row
+   ``phase_row``           out    5      Row ``k1`` of the request
+   ``phase_return_valid``  in     1      One phase word
+   ``phase_return_data``   in     64     The word, in order ``w = 0 .. 7``
+   ======================  =====  =====  ===============================================================
+
+Jobs
+   A job is one 32-point sub-transform of one pass. The engine takes jobs in
+   order and finishes them in order. It loads a job's 32 elements into a free
+   set, runs its stages, and stores its 32 results. ``job_done`` is high in
+   the cycle of the job's last store.
+
+Load latency
+   The top answers every load request presented in cycle ``t`` on the return
+   ports in cycle ``t + 5``, with the entry that the request named. The engine
+   issues its loads ahead of need by this latency, so that a new element
+   arrives in the cycle its entry is freed by a store, and the loads of the
+   next job overlap the stores of the last.
+
+Lane rule
+   In a cycle in which both lanes of a load or a store are valid, their
+   element indices differ in parity (one is even, the other odd). The order
+   of loads and stores within a job is otherwise the engine's, and is the
+   same for every job and both engines.
+
+Phase requests
+   In pass 2 the engine requests its row's phases when the job starts. The top
+   returns the eight words in order, one a cycle at most, and all eight within
+   40 cycles of the request. The engine applies the rotation later than that.
+
+Lockstep
+   Both engines get their jobs in the same cycle and run identical programs,
+   so they stay in step: in every cycle they issue the same element indices
+   on the same lanes. The scheduler pairs the sub-transforms so that engine 0
+   takes ``j`` and engine 1 takes ``j + 2``, for
+   ``j = 4 (s >> 1) + (s & 1)``, ``s = 0 .. 15``. With the bank skew and the
+   lane rule, the four lanes of both engines then use four different banks
+   in every cycle, in every pass.
+
+Schedule
+--------
+
+Each engine runs 16 sub-transforms in each pass: 3 stages of 8 butterfly
+cycles in passes 1 and 3, and 6 in pass 2. That is 1536 butterfly cycles a
+block. The rest of the block interval covers set swaps, two pass barriers and
+the pipeline's fill.
+
+Pass barriers
+   The scheduler starts pass 2 of a block only after every store of its pass
+   1 has been issued, and pass 3 only after every store of its pass 2. Pass 1
+   of block ``b + 1`` follows pass 3 of block ``b`` with no barrier, since the
+   two use different memories.
+
+Start of a block
+   Pass 1 of block ``b`` starts when all its samples are in the ring and the
+   output unit has read every kept sample of block ``b - 2``, which used the
+   same transpose half.
+
+Throughput
+   The block sustains 2/5 of a sample a cycle: 1920 cycles for 768 samples,
+   or 52 MS/s at 130 MHz. The schedule is designed for 1824 cycles or fewer,
+   5% under that interval, so that a backlog left by an output stall or a
+   configuration hold drains. The workload run of the testbench measures it
+   and prints ``FIGURE block_cycles``.
+
+Input ring occupancy
+   Sample ``s`` may be written only once every block that reads slot
+   ``s mod 2048`` has finished its pass-1 loads. The input port holds
+   ``s_axis_tready`` low until then.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``, and both streams are synchronous to it.
+
+.. table:: Modes
+
+   =========  ============  =============  =========================================================
+   Mode       Period        Case analysis  What it times
+   =========  ============  =============  =========================================================
+   ``func``   7.69 ns       scan_en = 0    Every functional path and the stream ports
+   ``shift``  40 ns         none           Shift paths, capture at the shift period, the scan_en network
+   =========  ============  =============  =========================================================
+
+Reset
+   ``rst_n`` is synchronous and active low. It is registered at the top and
+   distributed through a pipeline to every unit, each engine's ``rst_n``
+   included. Every unit takes its reset from the same depth, so that the
+   whole block enters and leaves reset in one cycle. The latency and the
+   behaviour of the ports are given in the interface description.
+
+Test
+   Full scan with synchronous reset. There are four scan chains in each
+   engine and four in the top's own logic, 12 in all. Every clock gate is a
+   ``cnr_clock_gate`` (``sg13g2_slgcp_1``), with its scan enable on
+   ``scan_en``.
+
+Configuration
+-------------
+
+Configuration beats share the input stream with samples, marked by
+``s_axis_tuser``. The packet format, the registers and the rules for holds,
+truncated packets and resets are part of the interface description.

@@ -1,0 +1,49 @@
+# Baryte-CNR top level limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 50000
+
+# static drop share of the top
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional clock, 130 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.69
+uncertainty_ns = [0.05, 0.23]
+
+# scan shift, 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+# sample stream from the adjacent decimator
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# output stream to the range FFT across the die
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 3.85]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+# cycles per 768-sample block at the decimated ADC rate
+[[goal]]
+figure = "bench_block_cycles"
+max = 1920
