@@ -98,13 +98,81 @@ Discarding
    beat cannot be placed when it is a data beat outside a table load, a
    header of an unknown kind or register address, or has any other marker.
    After reset the parser waits for a header, so the first packet after reset
-   is taken.
+   is taken. A header is always taken as the start of a new packet, and ends
+   a table load that has not seen its ``tlast``. A register write takes effect
+   at its header even without ``tlast``, and the data beats after it are then
+   discarded up to the next ``tlast``. A table header that carries ``tlast``
+   writes nothing. Samples never end a discard, and their ``tlast`` is not
+   read.
 
 Samples inside a packet
    A sample between a header and the end of its packet breaks the format. The
    sample is taken as a sample, and the packet ends there. Every table word
    that the packet wrote stays written, and its remaining configuration beats
    are discarded up to and including the next ``tlast``.
+
+Hold and stall limits
+---------------------
+
+These limits follow from the schedule in Baryte-CNR specification, Schedule,
+at its design target of 1824 cycles a block. Pipeline delays of a few cycles
+are left out. The testbench runs ``stall`` and ``rate`` measure them.
+
+Longest configuration hold
+   The longest hold is that of a held header (a table load or a write to
+   ``ROTATOR_ENABLE``) offered right after the last sample of block ``b``
+   while the engines still have all of block ``b - 1`` before them. The
+   header is released when block ``b`` has finished pass 2.
+
+   .. table:: Engine work before the release
+
+      ==========================  =======================
+      Work                        Cycles
+      ==========================  =======================
+      Block ``b - 1``, 3 passes   1824
+      Block ``b``, pass 1         16 x (24 + 6) = 480
+      Block ``b``, pass 2         16 x (48 + 6) = 864
+      Total                       3168
+      ==========================  =======================
+
+   The 6 cycles a job stand for the set swap and the job's share of the pass
+   turnovers, as in the 1824-cycle block (480 + 864 + 480). The header is
+   therefore held for at most 3168 cycles (24.4 us), and for 1344 cycles when
+   no earlier block is waiting. Each further block waiting for the engines,
+   which an output stall can leave behind, adds 1824 cycles.
+
+Decimator buffering
+   The decimator goes on producing 2/5 of a sample a cycle while the header
+   is held and while the packet's own beats pass, since no sample may stand
+   inside a packet. Over the longest hold followed by a full table load
+   (513 beats) it must queue 0.4 x (3168 + 513) = 1473 samples, rounded up.
+   A held register write is one beat, so it needs 0.4 x 3169 = 1268. After
+   the packet the queue drains at 3/5 of a sample a cycle if the decimator
+   offers a queued sample in every cycle, and the ring does not hold the
+   input again while it drains.
+
+Longest output stall
+   At the full input rate, block ``b`` starts pass 1 in the cycle ``t`` of
+   its last sample, and with ``m_axis_tready`` high its output runs from
+   ``t + 1824`` to ``t + 2592``. Block ``b + 2`` may start pass 1 only after
+   that output has ended. Its first sample, ``768 b + 1280``, shares a ring
+   slot with sample ``768 b + 3328``, which arrives about
+   2.5 x (3328 - 767) = 6400 cycles after ``t``. Block ``b + 2`` must have
+   finished its pass-1 loads, 480 cycles, by then, so the output of block
+   ``b`` must end by ``t + 5920``. An output stall of ``D`` cycles within
+   that output ends it at ``t + 2592 + D``, so a stall of up to 3328 cycles
+   (25.6 us) is absorbed without holding ``s_axis_tready``.
+
+   After a stall of that length block ``b + 2`` starts 2080 cycles late. The
+   engines win back 1920 - 1824 = 96 cycles a block, so the backlog is gone
+   after about 22 blocks, and until then a further stall or hold is absorbed
+   only in part.
+
+Ring limit
+   During a longer output stall within block ``b``, the input takes samples
+   up to ``768 b + 3327``, whatever rate they are offered at, and then holds
+   ``s_axis_tready`` low until block ``b + 2`` has finished its pass-1
+   loads.
 
 Collisions on one resource
 --------------------------

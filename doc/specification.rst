@@ -126,8 +126,9 @@ Each sample beat carries ``I = tdata[11:0]`` and ``Q = tdata[23:12]`` as
    x     = mul(I + j Q, gen(p), 16)
 
 So the sample is rotated by the conjugate of its phase and halved. The halving
-keeps a full-scale tone at a bin centre at 32,752 after the forward transform,
-where 2047 at full scale would give 65,504 and saturate. An input whose
+keeps a full-scale tone at a bin centre at 32,752 or less after the forward
+transform (32,736 to 32,742 with the rounding above), where 2047 at full scale
+would give 65,504 and saturate. An input whose
 magnitude exceeds 2048 can still clip in the transform.
 
 The rotated sample with index ``s`` (counted from 0 after reset) is written to
@@ -382,6 +383,154 @@ Input ring occupancy
    Sample ``s`` may be written only once every block that reads slot
    ``s mod 2048`` has finished its pass-1 loads. The input port holds
    ``s_axis_tready`` low until then.
+
+Sizes and margins
+-----------------
+
+The main sizes follow from the plan's cell estimate and from the kit's macro
+views and Liberty. The cell areas are estimates until synthesis measures
+them, and every size derived from them (the outline, the channels and the
+engine outline) moves with them until the outline is fixed at RTL freeze.
+The SRAM figures are the kit's.
+
+Outline
+~~~~~~~
+
+Utilization is counted as the standard-cell area of both levels, with each
+engine instance counted, plus the SRAM area, over the core area outside the
+keep-out::
+
+   U = (A_top + ENGINES * A_engine + A_sram) / A_core
+
+.. table:: Areas
+
+   ================  ===========  ==========================================================
+   Item              Area (mm2)   Source
+   ================  ===========  ==========================================================
+   Eight banks       1.205        8 x 685.49 x 219.77 um, from the kit's LEF
+   Phase table       0.093        784.48 x 118.78 um, from the kit's LEF
+   Engine cells      0.848 each   2.2 mm2 of cells split by cell count, 42,000 of 109,000
+   Top cells         0.505        the remaining 25,000 of 109,000
+   Total             3.498
+   ================  ===========  ==========================================================
+
+At 62% the core outside the keep-out must be 3.498 / 0.62 = 5.643 mm2. A die
+of width W and height W / 1.4 with a keep-out of side W / 5 has
+W^2 (1/1.4 - 1/25) = 0.674 W^2 of it, so W = 2.893 mm, the height is
+2.066 mm and the keep-out is 0.579 mm. The layout insets the core by 8.16 um
+on the west and east edges and 7.56 um on the south edge, runs it up to the
+north edge and rounds it to whole sites and rows. The die is then
+2,905.92 um by 2,075.22 um with a keep-out of 581.18 um, and the
+utilization is 62.0%.
+
+Bank band
+~~~~~~~~~
+
+A bank turned a quarter turn is 219.77 um wide and 685.49 um tall, with its
+signal pins on one long edge, so the banks stand in pairs facing a shared
+channel. Eight banks and four channels of 100 um take
+8 x 219.77 + 4 x 100 = 2,158 um. West of the keep-out the core is 2,317 um
+wide. The floorplan keeps 20 um behind each of the first three pairs and
+20 um from the keep-out and gives the rest to the channels, which come to
+about 120 um.
+
+The minimum of 100 um is set by routing. About 180 signals leave a channel
+through its south end on Metal2 and Metal4, and 100 um holds 208 tracks on
+each of them at the 0.48 um pitch, so the signals take less than half.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+An engine is hardened at about 70% of its own core, so its outline is
+0.848 / 0.70 = 1.21 mm2, about 1.10 mm square. Below the band the core is
+1,382 um tall. With the engines 30 um above the core's south edge, about
+250 um is left between them and the band for the bank switch. Across, the
+two engines, the turned table (118.78 um) and the gaps of 60 um on its pin
+side and 30 um behind it take 2,409 um of the core's 2,890 um. The remaining
+480 um is shared by the west strip (input port and dechirp) and the east
+strip (output unit), which also has the room east of the band below the
+keep-out. The top's own cells then fill about a quarter of the 1.92 mm2 left
+to them, because the channels and the switch strip are mostly wire. These
+sizes are estimates until the engine is synthesized.
+
+SRAM read
+~~~~~~~~~
+
+The bank's slow Liberty (1.08 V, 125 C) gives a clock-to-output of 6.57 ns
+to 6.63 ns for clock slews of 0.06 ns to 0.19 ns and loads up to 10 fF. At
+the largest slew and load in the Liberty (0.6 ns, 64 fF) it reaches
+6.86 ns, so the read-data register must stand beside the pin. The budget
+uses 6.62 ns.
+
+.. table:: Bank read to the register beside the pin, slow corner
+
+   ==============================================  ========
+   Item                                            ns
+   ==============================================  ========
+   Period                                          7.69
+   Macro clock ahead of the register               +1.50
+   Setup uncertainty                               -0.23
+   Clock-to-output with 5% late derate             -6.95
+   Register setup (sg13g2_sdfrbpq_1)               -0.35
+   Left for the clock derate and the wire          1.66
+   ==============================================  ========
+
+Without the early clock only 0.16 ns would be left. The derate on the two
+clock branches below the point where they part costs about 0.2 ns if they
+part near the root, so about 1.4 ns remains for the wire from the pin to its
+register. That derate is an estimate until the tree is built.
+
+The macro's inputs are launched 1.5 ns after its own clock edge. After the
+uncertainty, the launching register's clock-to-output (about 0.45 ns) and
+the setup of A_MEN and A_WEN (up to 0.45 ns at slews of 0.1 ns to 0.2 ns),
+about 5.0 ns remains for the address and write logic. The address and data
+pins have a negative setup.
+
+The same advance covers the macro's input hold, which the slow Liberty gives
+as 0.85 ns on the address and up to 1.0 ns on the data and mask pins at
+those slews. At the fast corner the hold falls to about 0.4 ns (0.64 ns at
+the largest slews). The advance is buffer delay, and a buffer of the kit
+takes about 0.45 of its slow-corner delay at the fast corner, so the advance
+shrinks to about 0.7 ns and still covers the hold there. The fast-corner
+advance is an estimate until the tree is built.
+
+The phase table's clock-to-output is about 5.2 ns at the same slews, so its
+read register, also at the macro, has about 3 ns in hand.
+
+Register-file read
+~~~~~~~~~~~~~~~~~~
+
+Of the 7.69 ns period, the setup uncertainty and the 5% late derate leave
+7.1 ns. The launching register's clock-to-output (about 0.45 ns) and the
+butterfly input register's setup (about 0.35 ns) leave 6.3 ns for the read
+logic and its wire. The read is given 3.5 ns of this. A 64-to-1 selection is
+three levels of ``sg13g2_mux4_1`` at about 0.45 ns each, and each read
+address bit drives the 512 selects of the first level through a buffer tree
+of about 1 ns. The rest of the 3.5 ns covers the wire to the butterfly's
+input registers, and the 2.8 ns beyond it is margin against the register
+file's placement. These figures are estimates until the engine is placed.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every functional port of the engine is registered inside it. The top's side
+of each crossing gets 45% of the period, 0.45 x 7.69 = 3.46 ns (18.0 ns in
+shift), and the engine keeps 4.23 ns for its register and the wire to its
+pin. On the top's side the launching register and the derate take about
+0.6 ns, so about 2.8 ns remains for the route, which is short when the
+top's lane registers stand in the switch strip above the engine.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail, and the drops of the two levels add at an
+engine's Metal5 straps. The top is given 2.0% (24 mV of 1.2 V), from the
+TopMetal1 pins on the north edge to its own cells and to the engines'
+straps, and an engine 1.0% (12 mV), from its straps to its cells. The top
+gets the larger share because its grid carries the current of the whole
+block over the 2.07 mm from the north edge to the south edge, while an
+engine is fed over its whole area from TopMetal1 above. The drops themselves
+are known only from the analysis of the routed levels.
 
 Clocks, resets and modes
 ------------------------

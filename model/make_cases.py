@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# Testbench vector generator
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np
+
+import cnr_model as model
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+KIND_BEAT = 0
+KIND_RESET = 1
+KIND_END = 2
+
+
+class Case:
+    def __init__(self, name, verbose):
+        self.name = name
+        self.verbose = verbose
+        self.events = []
+        self.segment_samples = 0
+        self.note(f"{name}:", "")
+
+    def note(self, text, indent="  "):
+        if self.verbose:
+            print(f"{indent}{text}", flush=True)
+
+    def configure(self, beats, text):
+        self.events += [("beat",) + beat for beat in beats]
+        count = f"{len(beats)} beat" + ("s" if len(beats) > 1 else "")
+        self.note(f"{text} ({count}) after {self.segment_samples} samples")
+
+    def samples(self, beats, text=None, tlast=None):
+        first = self.segment_samples
+        for index, tdata in enumerate(beats):
+            last = 0 if tlast is None else tlast[index]
+            self.events.append(("beat", 0, last, tdata))
+        self.segment_samples += len(beats)
+        if text is not None:
+            self.note(f"samples {first} to {self.segment_samples - 1}: {text}")
+
+    def reset(self):
+        self.events.append(("reset",))
+        self.segment_samples = 0
+        self.note("reset mark")
+
+
+# Stimulus
+
+def random_phases(generator):
+    return [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
+
+
+def random_samples(generator, count):
+    return [model.sample_beat(generator.randint(-2048, 2047), generator.randint(-2048, 2047),
+                              generator.randrange(1 << 24)) for _ in range(count)]
+
+
+def tone_samples(bin_index, first, count, amplitude=2047):
+    beats = []
+    for n in range(first, first + count):
+        value = amplitude * np.exp(2j * np.pi * bin_index * n / model.BLOCK_SIZE)
+        i = int(np.floor(value.real + 0.5))
+        q = int(np.floor(value.imag + 0.5))
+        beats.append(model.sample_beat(i, q, 0))
+    return beats
+
+
+def register(address, value, tlast=1):
+    return [(1, tlast, model.header_beat(model.KIND_REGISTER, address, value))]
+
+
+def data_beats(generator, count, tlast=1):
+    beats = [(1, 0, model.data_beat(generator.randrange(model.TURN), generator.randrange(model.TURN)))
+             for _ in range(count)]
+    beats[-1] = (1, tlast, beats[-1][2])
+    return beats
+
+
+# Cases
+
+def workload(verbose=True):
+    generator = random.Random(0x5EED01)
+    case = Case("workload", verbose)
+    case.configure(model.table_packet(random_phases(generator)), "full table load")
+    case.configure(register(model.DECHIRP_OFFSET, 0x3A5C), "DECHIRP_OFFSET = 0x3a5c")
+    case.samples(random_samples(generator, 8 * model.HOP), "random samples and phase error, 8 blocks")
+    return case
+
+
+def tone(verbose=True):
+    case = Case("tone", verbose)
+    delay = 3
+    phases = [(64 * delay * k + 1000) % model.TURN for k in range(model.BLOCK_SIZE)]
+    case.configure(model.table_packet(phases), f"table for a delay of {delay} and a 1000/65536 turn phase")
+
+    bin_index = 37
+    case.samples(tone_samples(bin_index, 0, 3 * model.HOP),
+                 f"tone of amplitude 2047 at bin {bin_index}, 3 blocks")
+    case.samples(tone_samples(model.BLOCK_SIZE - bin_index, 3 * model.HOP, 2 * model.HOP),
+                 f"tone of amplitude 2047 at bin -{bin_index}, 2 blocks")
+
+    corners = [(2047, 2047), (-2047, 2047), (-2047, -2047), (2047, -2047)]
+    beats = [model.sample_beat(*corners[n % 4], 0) for n in range(2 * model.HOP)]
+    case.samples(beats, "I = Q corners turning by a quarter turn a sample, 2 blocks, "
+                        "clipping at the rotator")
+    return case
+
+
+def table(verbose=True):
+    generator = random.Random(0x5EED02)
+    case = Case("table", verbose)
+    case.configure(model.table_packet(random_phases(generator)), "table A from word 0")
+    case.samples(random_samples(generator, 3 * model.HOP), "3 blocks")
+
+    case.configure(model.table_packet(random_phases(generator), 0x9C),
+                   "table B from word 0x9c, wrapping, right after a block's last sample")
+    case.samples(random_samples(generator, 2 * model.HOP - 1), "2 blocks less one sample")
+
+    case.configure(model.table_packet(random_phases(generator), 0xFF),
+                   "table C from word 0xff, one sample before a block's last sample")
+    case.samples(random_samples(generator, 2 * model.HOP + 1), "the last sample and 2 blocks")
+
+    case.samples(random_samples(generator, 100), "into the next block")
+    case.configure(register(model.ROTATOR_ENABLE, 0), "ROTATOR_ENABLE = 0")
+    case.samples(random_samples(generator, model.HOP - 100), "to the end of the block")
+
+    case.samples(random_samples(generator, model.HOP - 1), "one block less one sample")
+    case.configure(register(model.ROTATOR_ENABLE, 1), "ROTATOR_ENABLE = 1")
+    case.samples(random_samples(generator, 1), "the block's last sample")
+    return case
+
+
+def config(verbose=True):
+    generator = random.Random(0x5EED03)
+    case = Case("config", verbose)
+
+    def samples(count, text):
+        tlast = [int(generator.random() < 0.05) for _ in range(count)]
+        case.samples(random_samples(generator, count), text, tlast)
+
+    case.configure(model.table_packet(random_phases(generator)), "first packet after reset, full table load")
+    samples(100, "random, some with tlast set, which samples ignore")
+
+    case.configure(data_beats(generator, 3), "headless data beats, tlast on the third")
+    case.configure(register(model.DECHIRP_OFFSET, 0x1357), "DECHIRP_OFFSET = 0x1357")
+    samples(200, "random")
+
+    case.configure([(1, 0, model.header_beat(3, 0, 0x1111))] + register(model.DECHIRP_OFFSET, 0x7777),
+                   "unknown kind 3, then a discarded DECHIRP_OFFSET write with tlast")
+    samples(100, "random")
+
+    case.configure(register(0x02, 0x2222), "register write to unknown address 0x02, with tlast")
+    case.configure(register(model.DECHIRP_OFFSET, 0x2468), "DECHIRP_OFFSET = 0x2468")
+    samples(100, "random")
+
+    case.configure([(1, 0, (0x6 << 44) | 0x0123)], "bad marker 0x6 without tlast")
+    case.samples(random_samples(generator, 1), "one sample with tlast set, inside the discard", [1])
+    table_beats = [(1, 0, model.header_beat(model.KIND_TABLE, 0x20, 0))] + data_beats(generator, 4)
+    case.configure(table_beats, "discarded table packet, word 0x20, tlast on its last beat")
+    samples(99, "random")
+
+    case.configure([(1, 1, (0xF << 44) | 0x0456)], "one-beat bad packet, marker 0xf, with tlast")
+    case.configure(register(model.DECHIRP_OFFSET, 0x3579), "DECHIRP_OFFSET = 0x3579 directly after it")
+    samples(167, "random, up to one sample before block 0's last")
+
+    table_beats = [(1, 0, model.header_beat(model.KIND_TABLE, 0x40, 0))] + data_beats(generator, 5)
+    case.configure(table_beats, "truncated table packet from word 0x40, 5 data beats")
+    samples(134, "random")
+
+    case.configure(register(model.DECHIRP_OFFSET, 0x0F0F, tlast=0) + data_beats(generator, 2),
+                   "DECHIRP_OFFSET = 0x0f0f without tlast, then 2 data beats up to tlast")
+    samples(200, "random")
+
+    table_beats = [(1, 0, model.header_beat(model.KIND_TABLE, 0x80, 0))] + data_beats(generator, 3, 0)
+    case.configure(table_beats, "table packet from word 0x80, 3 data beats")
+    samples(1, "a sample inside the table packet")
+    rest = data_beats(generator, 1, 0) + register(model.DECHIRP_OFFSET, 0x6666, 0) + data_beats(generator, 1)
+    case.configure(rest, "rest of the packet with a register header, discarded up to tlast")
+    samples(500, "random")
+
+    for offset in (0x0000, 0x8000, 0x4001, 0xFFFF, 0x1234):
+        case.configure(register(model.DECHIRP_OFFSET, offset), f"DECHIRP_OFFSET = 0x{offset:04x}")
+        samples(generator.randint(1, 60), "random")
+
+    samples(3 * model.HOP - case.segment_samples, "random, to the end of block 2")
+    return case
+
+
+def reset(verbose=True):
+    generator = random.Random(0x5EED04)
+    case = Case("reset", verbose)
+    case.configure(model.table_packet(random_phases(generator)), "segment 1: full table load")
+    case.configure(register(model.DECHIRP_OFFSET, 0x1234), "DECHIRP_OFFSET = 0x1234")
+    case.samples(random_samples(generator, 2 * model.HOP), "2 blocks")
+    case.configure(register(model.ROTATOR_ENABLE, 0), "ROTATOR_ENABLE = 0")
+    case.samples(random_samples(generator, model.HOP // 2), "half a block")
+    case.reset()
+
+    case.samples(random_samples(generator, model.HOP + model.HOP // 2),
+                 "segment 2: 1.5 blocks, no configuration, the old table")
+    case.configure([(1, 0, (0x3 << 44))], "bad marker without tlast, left open")
+    case.reset()
+
+    case.configure(register(model.DECHIRP_OFFSET, 0x4321), "segment 3: DECHIRP_OFFSET = 0x4321")
+    case.configure(model.table_packet(random_phases(generator), 0x10), "full table load from word 0x10")
+    case.samples(random_samples(generator, 2 * model.HOP), "2 blocks")
+    return case
+
+
+# Vector files
+
+CASES = (workload, tone, table, config, reset)
+
+
+def case_files(case):
+    """Return the text of the input and output vector files and the outputs."""
+    outputs = model.run_stream(case.events)
+
+    input_lines = []
+    for event in case.events:
+        if event[0] == "reset":
+            input_lines.append(KIND_RESET << 52)
+        else:
+            _, tuser, tlast, tdata = event
+            input_lines.append((KIND_BEAT << 52) | (tuser << 49) | (tlast << 48) | tdata)
+    input_lines.append(KIND_END << 52)
+
+    output_lines = []
+    for entry in outputs:
+        if entry[0] == "reset":
+            output_lines.append(KIND_RESET << 36)
+        else:
+            _, tlast, tdata = entry
+            output_lines.append((tlast << 32) | tdata)
+    output_lines.append(KIND_END << 36)
+
+    header = f"// Generated by model/make_cases.py (case {case.name}), do not edit\n"
+    input_text = header + "".join(f"{value:014x}\n" for value in input_lines)
+    output_text = header + "".join(f"{value:010x}\n" for value in output_lines)
+    return input_text, output_text, outputs
+
+
+def case_paths(name):
+    return (os.path.join(CASES_DIR, f"{name}.in.hex"), os.path.join(CASES_DIR, f"{name}.out.hex"))
+
+
+def write_case(case):
+    input_text, output_text, outputs = case_files(case)
+    input_path, output_path = case_paths(case.name)
+    with open(input_path, "w") as handle:
+        handle.write(input_text)
+    with open(output_path, "w") as handle:
+        handle.write(output_text)
+
+    # Summarize the case
+    beats = [event for event in case.events if event[0] == "beat"]
+    sample_count = sum(1 for event in beats if event[1] == 0)
+    segments = []
+    count = 0
+    for entry in outputs:
+        if entry[0] == "reset":
+            segments.append(count)
+            count = 0
+        else:
+            count += 1
+    segments.append(count)
+    print(f"  {len(beats)} beats ({sample_count} samples, {len(beats) - sample_count} configuration), "
+          f"{len(segments) - 1} reset marks", flush=True)
+    print(f"  outputs by segment: {', '.join(str(value) for value in segments)} "
+          f"({sum(segments) // model.HOP} blocks)", flush=True)
+    print(f"  wrote {os.path.relpath(input_path)} ({len(input_text.splitlines()) - 1} entries) and "
+          f"{os.path.relpath(output_path)} ({len(output_text.splitlines()) - 1} entries)", flush=True)
+    return len(beats), sum(segments)
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    total_beats = 0
+    total_outputs = 0
+    for build in CASES:
+        beats, outputs = write_case(build())
+        total_beats += beats
+        total_outputs += outputs
+    print(f"all cases: {total_beats} input beats, {total_outputs} output samples", flush=True)
+
+
+if __name__ == "__main__":
+    main()
