@@ -231,13 +231,13 @@ byte masks to full words.
 
 .. table:: Macros
 
-   ====================  ===============================  ==================  ==========================================
-   Instances             Macro                            Use                 Ports
-   ====================  ===============================  ==================  ==========================================
+   ======================  ===============================  ==================  ==========================================
+   Instances               Macro                            Use                 Ports
+   ======================  ===============================  ==================  ==========================================
    ``u_ring_bank[0..3]``   RM_IHPSG13_2P_512x32_c2_bm_bist  input ring          A writes from the dechirp, B reads for pass 1
    ``u_xpose_bank[0..3]``  RM_IHPSG13_2P_512x32_c2_bm_bist  transpose buffer    A writes from the engines, B reads for the engines and the output unit
    ``u_phase_ram``         RM_IHPSG13_1P_256x64_c2_bm_bist  phase table         writes from configuration, reads for pass 2
-   ====================  ===============================  ==================  ==========================================
+   ======================  ===============================  ==================  ==========================================
 
 Bank skew
    Ring slot ``a`` (0 to 2047) has row ``R = a >> 5`` and column

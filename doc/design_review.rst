@@ -1,0 +1,214 @@
+Baryte-CNR design review
+========================
+
+The plan was reviewed before design work began by working concrete cases
+through it: area and pins against the floorplan, timing budgets across the
+level boundary and the corners, the clock and supply plans, and the design's
+own hazards. Every fault below was shown with a failing case, and the plan
+was fixed before the RTL was written. Rows 18 to 21 come from the review of
+the revised plan, after the configuration parser and the engine schedule had
+changed. If you change the architecture, review it the same way and add the
+result here.
+
+Severity is serious when the case breaks the function, a target or the
+floorplan, and minor when the fix is local and obvious once the case is seen.
+
+.. list-table:: Review results
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - If the top loads an engine's next set only after its job completes,
+       set swaps stretch a block to about 2,070 cycles (1,880 with a 6-cycle
+       load path), more than the 1,920 available.
+     - Serious
+     - The engine issues its own loads ahead of need by the load latency,
+       so each element arrives as a store frees its entry. A cycle model
+       gives about 1,785 cycles, and the schedule is designed for 1,824.
+     - Testbench run ``workload`` (``FIGURE block_cycles``)
+   * - 2
+     - A complex tone of amplitude 2,047 at a bin centre reaches 65,504
+       after the forward transform, saturates at 32,767 and bends the bin's
+       phase by up to 15 degrees. A bit-exact comparison cannot see it,
+       because the model saturates the same way.
+     - Serious
+     - The dechirp writes at half the input scale, so the bin peaks at
+       32,752.
+     - Model tests of full-scale tones of both signs and of the I = Q
+       corners against floating point (``model/test_model.py``), testbench
+       run ``tone``
+   * - 3
+     - A table load that arrives among the samples of block n+1 changes the
+       table while block n is in pass 2, so some rows of block n see old
+       phases and some new, depending on engine progress.
+     - Serious
+     - A table load takes effect from the first block whose last sample
+       follows the packet, and the header is held until every earlier block
+       has finished pass 2.
+     - Testbench run ``table``, model test of a load right after a block's
+       last sample
+   * - 4
+     - The first block after reset reads 256 samples of history that nothing
+       wrote (power-up contents, or samples from before a reset in traffic),
+       so all 768 of its outputs are undefined.
+     - Serious
+     - Ring reads of samples before the first one written return zero.
+     - Testbench runs ``reset`` and ``reset_min``, model test of the first
+       block
+   * - 5
+     - With a registered reset, the stream ports leave reset in a different
+       cycle from the engines, so a port can accept a beat while logic
+       behind it is still in reset.
+     - Serious
+     - Every unit takes its reset from the same depth of the reset
+       pipeline. The interface gives the latency and the minimum length, and
+       a reset cuts an output block short without ``m_axis_tlast``.
+     - Testbench runs ``reset`` and ``reset_min``, which offer beats around
+       both reset edges
+   * - 6
+     - At exactly 1,920 cycles a block, an output stall of 2,000 cycles
+       leaves 800 samples queued that never drain, so the next short stall
+       drops ``s_axis_tready`` against the decimator.
+     - Serious
+     - The schedule is designed for 1,824 cycles, so a backlog drains at 96
+       cycles a block. The longest stall absorbed is stated in
+       Baryte-CNR interface, Hold and stall limits.
+     - Testbench run ``stall``
+   * - 7
+     - The bank's clock-to-output of 6.62 ns leaves about 0.15 ns after
+       derate and setup, less than the wire from its far pin to a register
+       south of the band. Its inputs also need up to 0.92 ns of hold.
+     - Serious
+     - Every read-data bit is registered beside its pin, and the macros are
+       clocked from an early branch about 1.5 ns ahead of the registers
+       around them (Baryte-CNR specification, Sizes and margins).
+     - Placed and routed timing runs in ``runs/``: SRAM read paths at the
+       slow corner, hold at the fast corner
+   * - 8
+     - Sizing the outline as if the design were flat, with the engines
+       hardened at 62% and the table along the south edge, needs about
+       2.9 mm for the row below the band in a die 2.75 mm wide.
+     - Serious
+     - Utilization counts the standard cells of both levels plus the SRAM,
+       the engines are hardened at about 70%, and the table stands turned
+       between the engines.
+     - ``scripts/check_floorplan.py`` on both levels (utilization,
+       keep-out, pin sides, macro orientation)
+   * - 9
+     - The engine estimate is low. The register file alone is about 15,000
+       cells and each 16 x 16 multiplier about 1,000 without adder cells, so
+       an engine is 38,000 to 46,000 cells. An engine count chosen as the
+       one nearest 110,000 cells could then fall to one, which halves the
+       rate.
+     - Serious
+     - The estimates are 42,000 cells an engine and about 125,000 placed
+       cells in all. ``ENGINES`` is chosen from 2 and 3, because one engine
+       cannot sustain the decimated ADC rate.
+     - First synthesis cell counts at each level in ``runs/``
+   * - 10
+     - The pass-2 twiddle written as W1024^(-n k1), with n the time index,
+       gives output 33 the twiddle W1024^(-33) instead of W1024^(-1).
+     - Minor
+     - The twiddle is W1024^(-k1 m1), with m1 the output index of the
+       inverse sub-transform.
+     - Model test of the three passes against the direct block transform,
+       every bit-exact testbench run
+   * - 11
+     - The first radix-2 cycle of pass 2 needs phases from four table
+       words, both engines share the table's one port, and its
+       clock-to-output is 5.2 ns.
+     - Minor
+     - Each engine reads its row's eight words into a phase buffer during
+       the forward stages. The table unit arbitrates, and the read data is
+       registered at the macro.
+     - Testbench run ``table``, placed and routed timing runs in ``runs/``
+   * - 12
+     - With one engine the outline leaves 1.96 mm west of the keep-out for
+       a band of banks 2.0 mm wide.
+     - Minor
+     - None needed. One engine cannot sustain the rate, so it is excluded
+       (row 9).
+     - ``scripts/check_floorplan.py`` at the chosen ``ENGINES``
+   * - 13
+     - A packet cut short by an early ``s_axis_tlast`` or by a reset leaves
+       half a table word, and an idle parser takes the next beat from the
+       middle of a packet for a header.
+     - Minor
+     - The table's byte masks are driven per 16-bit phase, and a beat that
+       the parser cannot place starts a discard up to the next
+       ``s_axis_tlast``. Row 18 later replaced the recovery after reset.
+     - Parser tests in ``model/test_model.py``, testbench run ``config``
+   * - 14
+     - The two-port macro has no collision handling, and an output read can
+       meet a pass-1 write on one word.
+     - Minor
+     - A write reaches port A only in a later cycle than the read of that
+       word reaches port B.
+     - Assertion in the bank wrapper on a read and a write of one address in
+       one cycle
+   * - 15
+     - A ``scan_en`` registered at the engine boundary breaks the engine's
+       chains in shift.
+     - Minor
+     - The engine's clock and scan ports are not registered.
+     - Scan shift simulation through every chain
+   * - 16
+     - A turned bank's Metal4 supply pins run east to west, parallel to the
+       Metal5 straps, and VDD! is only 47 um long, so the straps miss it.
+     - Minor
+     - TopMetal1 stripes are placed over each pin's span and joined to it
+       through a via stack.
+     - Supply connection check of the routed runs in ``runs/``
+   * - 17
+     - Channels 60 um wide offer about 150 usable tracks for the 176 or so
+       signals that leave each channel through its south end.
+     - Minor
+     - Channels are at least 100 um wide, and the floorplan stops below
+       that.
+     - Floorplan script, routed runs in ``runs/``
+   * - 18
+     - Under the old parser rule the first configuration packet after every
+       reset was discarded. A one-beat bad packet with ``s_axis_tlast``
+       started a discard that ran to the next packet's last beat, so the
+       good packet after it was lost too.
+     - Serious
+     - Fixed. Header beats carry 4'hA and data beats 4'h5 in bits 47:44.
+       After reset the parser waits for a header, and a bad beat that
+       carries ``s_axis_tlast`` ends its own discard (Baryte-CNR interface,
+       Configuration packets).
+     - Model tests of the first packet after reset and of a bad beat with
+       ``s_axis_tlast``, testbench runs ``config`` and ``reset``
+   * - 19
+     - Samples interleaved with a table packet let later blocks reach pass 2
+       while the load is still writing, so one block can use half old and
+       half new phases.
+     - Serious
+     - Fixed. No sample may stand inside a packet. A sample that does ends
+       the packet, every word written so far stays written, and the rest of
+       the packet is discarded, so the table cannot change under a later
+       block (Baryte-CNR interface, Configuration packets).
+     - Model test of a sample inside a table packet, testbench run
+       ``config``
+   * - 20
+     - Engines that drift out of step send two lanes to one bank in one
+       cycle, and neither the banks nor the engines' lanes can be stalled.
+     - Serious
+     - Handled. Both engines take their jobs in the same cycle and run
+       identical programs, engine 0 takes job j and engine 1 job j + 2, the
+       two lanes of an engine differ in element parity, and engine loads
+       win over output reads (Baryte-CNR specification, Engine ports).
+     - Assertions in the bank wrapper on one access per bank port and on a
+       read and a write of one address, every testbench run
+   * - 21
+     - A table update in traffic holds the input stream for thousands of
+       cycles, and a decimator built for short holds overflows.
+     - Serious
+     - No design change, because the hold is what keeps a load exact
+       (row 3). The longest hold and the buffering that the decimator needs
+       are stated in Baryte-CNR interface, Hold and stall limits.
+     - Testbench runs ``rate`` (``FIGURE max_source_fifo``) and ``stall``
