@@ -671,6 +671,16 @@ module cnr_tb;
     $display("FIGURE max_source_fifo %0d", max_source_fill);
   endtask
 
+  // Hold the design's assertions until the first reset
+  // From a random start the design's checks see state that no reset has cleared yet.
+  initial begin
+    $assertoff;
+    wait (resets_seen > 0);
+    @(posedge clk);
+    $asserton;
+    $display("[%s] design assertions on after the first reset", test_name);
+  end
+
   // Main
 
   initial begin
