@@ -13,6 +13,25 @@ sdc = ["constraints/cnr_engine.sdc"]
 name = "shift"
 sdc = ["constraints/cnr_engine.sdc"]
 
+# Port budgets
+# The top's side of each crossing gets 45% of the period, and every
+# functional port is registered inside the engine.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.46]
+output_ns = [0.0, 3.46]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

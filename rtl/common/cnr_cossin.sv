@@ -43,14 +43,10 @@ module cnr_cossin (
   logic signed [39:0] cosine_term;
 
   // Look up the coarse angle
-  cnr_sine_table u_direct (
-    .index({1'b0, phase[13:6]}),
-    .value(table_direct)
-  );
-
-  cnr_sine_table u_mirror (
-    .index(9'd256 - {1'b0, phase[13:6]}),
-    .value(table_mirror)
+  cnr_sine_table u_table (
+    .index (phase[13:6]),
+    .direct(table_direct),
+    .mirror(table_mirror)
   );
 
   // Scale the fine part by 201, which is 2 pi times 32 rounded

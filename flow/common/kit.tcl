@@ -1,0 +1,80 @@
+# Kit and macro set-up
+
+# Stage conventions
+#
+# make runs one stage script per session, from the root of the checkout, as
+# flow/LEVEL/STAGE.tcl, with these environment variables:
+#
+#   LEVEL        cnr_engine or cnr_top, also the name of the top module
+#   BUILD_DIR    build/LEVEL, where every output of the level goes
+#   SDC_FILE     constraints/LEVEL.sdc
+#   THREADS      thread count, 8 at most
+#   CORNERS      corners to load, "slow" unless a stage asks for "slow fast"
+#   MACRO_LEFS   LEF of every macro of the level (SRAMs, engine abstract)
+#   MACRO_LIBS_SLOW, MACRO_LIBS_FAST   Liberty of those macros at each corner
+#
+# Each stage reads the database of the one before and writes its own:
+#
+#   synthesis   RTL, SDC            -> BUILD_DIR/synth.v
+#   floorplan   synth.v             -> BUILD_DIR/floorplan.odb
+#   pdn         floorplan.odb       -> BUILD_DIR/pdn.odb
+#   place       pdn.odb             -> BUILD_DIR/place.odb, place.def
+#   views       place.odb           -> BUILD_DIR/views/LEVEL.lef, LEVEL_slow.lib, LEVEL_fast.lib
+#   netlist     STAGE.odb           -> BUILD_DIR/STAGE.v, STAGE_functional.v (no scan outputs)
+#
+# STAGE names the last stage that flow/LEVEL holds a script for, and that
+# stage's netlist is the one proved equal to the RTL.
+#
+# Reports go to BUILD_DIR/reports and logs to BUILD_DIR/logs. A stage that
+# continues from a database calls read_db before it sources this file, which
+# then reads no LEF. make reruns a stage when the content of its inputs
+# (scripts, settings, constraints, the database before it) changes.
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $build/reports
+
+# Set the thread count
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells and macros
+if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+
+# Read the Liberty of each corner
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set cell_libs [dict create \
+    slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set libs [list [dict get $cell_libs $corner]]
+    lappend libs {*}$::env(MACRO_LIBS_[string toupper $corner])
+    foreach lib $libs {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
+}
+
+# Bar cells that repair must never choose
+# The plain clock gate has no scan enable, and the bus holder and three-state
+# cells have no place in a design with one driver per net.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Estimate wires from the kit's layer figures
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal3 Metal4}

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one step, keep its log, count it
+step() {
+    local name=$1
+    shift
+    local log="$log_dir/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Check a sign-off verdict line
+verdict() {
+    local expected=$1
+    shift
+    "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF $expected"
+}
+
+# Model and generated files
+step model python3 -m unittest discover -s model
+step sine_table bash -c 'python3 scripts/make_sine_table.py build/ci/cnr_sine_table.sv && cmp build/ci/cnr_sine_table.sv rtl/common/cnr_sine_table.sv'
+
+# Function at each level
+step signoff_top_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.toml --only lock,design,bench,mutants
+step signoff_engine_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only lock,design,bench,mutants
+
+# Flow at full size, with the netlist proved equal to the RTL
+step flow make ci-flow
+
+# Constraints and placement before routing
+step early_engine verdict PARTIAL signoff run signoff/cnr_engine.toml --early build/cnr_engine/place.def
+step early_top verdict PARTIAL signoff run signoff/cnr_top.toml --early build/cnr_top/place.def
+step floorplan_check python3 scripts/check_floorplan.py
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
