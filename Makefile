@@ -57,7 +57,7 @@ define stamp
 endef
 VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/common/picture.tcl flow/common/netlist.tcl
 COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/common/*.tcl))
-stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
+stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 
 # Synthesis
 $(BUILD_ROOT)/%/stamps/synth.sum: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl $$(SYNTH_LIBS_$$*) FORCE

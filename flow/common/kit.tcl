@@ -39,9 +39,13 @@ file mkdir $build/reports
 set_thread_count $::env(THREADS)
 
 # Read the technology, cells and macros
+# The technology and cell LEF come from the flow's platform rather than the kit,
+# because sign-off reads the platform's via rules and cannot read a DEF whose
+# vias were named after the kit's.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 if {[[ord::get_db] getTech] eq "NULL"} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform_lef/sg13g2_tech.lef
+    read_lef $platform_lef/sg13g2_stdcell.lef
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }

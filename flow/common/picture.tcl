@@ -4,8 +4,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BUILD_DIR)
 
 # Read the technology, cells, macros and the placed layout
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
