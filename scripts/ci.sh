@@ -41,6 +41,7 @@ step sine_table bash -c 'python3 scripts/make_sine_table.py build/ci/cnr_sine_ta
 # Function at each level
 step signoff_top_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.toml --only lock,design,bench,mutants
 step signoff_engine_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only lock,design,bench,mutants
+step reset_xcheck make xcheck
 
 # Flow at full size, with the netlist proved equal to the RTL
 step flow make ci-flow
@@ -48,7 +49,9 @@ step flow make ci-flow
 # Constraints and placement before routing
 step early_engine verdict PARTIAL signoff run signoff/cnr_engine.toml --early build/cnr_engine/place.def
 step early_top verdict PARTIAL signoff run signoff/cnr_top.toml --early build/cnr_top/place.def
-step floorplan_check python3 scripts/check_floorplan.py
+step floorplan_engine python3 scripts/check_floorplan.py --level cnr_engine build/cnr_engine/place.def
+step floorplan_top python3 scripts/check_floorplan.py build/cnr_top/place.def
+step floorplan_self_test python3 scripts/check_floorplan.py --self-test build/cnr_top/place.def
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
