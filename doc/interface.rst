@@ -87,9 +87,12 @@ short leaves every phase that it carried written.
 
 Holds
    A table load and a write to ``ROTATOR_ENABLE`` take effect from the first
-   block whose last sample follows the packet. The input port holds the
-   header (``s_axis_tready`` low) until every block whose last sample came
-   before it has finished pass 2. A write to ``DECHIRP_OFFSET`` is not held.
+   block whose last sample follows the packet. The input port takes the
+   header in and holds it there until every block whose last sample came
+   before it has finished pass 2, and only then starts its table writes or
+   its register write. The port takes at most one more beat behind a held
+   header and keeps ``s_axis_tready`` low from then until the release. A
+   write to ``DECHIRP_OFFSET`` is not held.
 
 Discarding
    The parser discards a beat that it cannot place, and every configuration
@@ -207,3 +210,8 @@ cut short without ``m_axis_tlast``. The registers return to their reset
 values, and the phase table keeps its contents. The first sample after reset
 is sample 0 of a new stream, and its block is processed as if preceded by 256
 zero samples.
+
+The input port can hold two beats that it has taken but not yet parsed, and
+a reset discards them too. A held header and the beat behind it therefore
+take no effect, and neither do configuration beats taken at edges ``e + 1``
+and ``e + 2``.
