@@ -51,3 +51,54 @@ define equivalence
 		> $(BUILD_ROOT)/$(1)/equiv/job.yaml
 	cd $$(realpath $(BUILD_ROOT)/$(1)/equiv) && eqcheck --config job.yaml
 endef
+
+# Simulator
+# The rules below must not become make's default goal, so the goal is
+# cleared again after them and make takes the Makefile's first target.
+SIMULATOR := poppy verilate
+
+.PHONY: bench
+bench:
+	SIMULATOR="$(SIMULATOR)" bash scripts/run_bench.sh
+
+# Kit models
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v)
+SIM_MODELS := $(CELL_MODELS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Four-state run of the top from X through reset
+# Specify blocks are off, because the SRAM models' hold checks fail at every
+# edge of a zero-delay RTL run.
+XCHECK_RTL ?= $(RTL_cnr_top)
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(BUILD_ROOT)/xcheck
+	poppy sim -nospecify --timescale 1ns/1ps --top cnr_xcheck_tb --seed 1 --build-threads 4 \
+	$(XCHECK_RTL) $(SIM_MODELS) tests/xcheck/cnr_xcheck_tb.sv \
+	2>&1 | tee $(BUILD_ROOT)/xcheck/xcheck.log
+	@grep -q '^XCHECK PASS' $(BUILD_ROOT)/xcheck/xcheck.log
+
+# Scan shift through every chain of a level's last netlist
+# At the top the engines are instances of the engine's own netlist, so both
+# netlists are written. SCAN_NETLISTS may name other netlists to simulate.
+scan_levels = $(if $(filter cnr_top,$(1)),cnr_engine) $(1)
+scan_netlist = $(BUILD_ROOT)/$(1)/$(call last_stage,$(1)).v
+SCAN_NETLISTS ?= $(foreach level,$(call scan_levels,$(LEVEL)),$(call scan_netlist,$(level)))
+SCAN_DIR = $(BUILD_ROOT)/$(LEVEL)/scan
+
+.PHONY: scan-sim
+scan-sim: $$(foreach level,$$(call scan_levels,$(LEVEL)),$(BUILD_ROOT)/$$(level)/$$(call last_stage,$$(level)).odb)
+	$(if $(filter cnr_top,$(LEVEL)),$(call layout,cnr_engine,flow/common/netlist.tcl,STAGE=$(call last_stage,cnr_engine)))
+	$(call layout,$(LEVEL),flow/common/netlist.tcl,STAGE=$(call last_stage,$(LEVEL)))
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_chains.py --top $(LEVEL) $(addprefix --cells ,$(CELL_MODELS)) \
+	--args $(SCAN_DIR)/chains.args --report $(SCAN_DIR)/chains.rpt $(SCAN_NETLISTS)
+	poppy sim -nospecify --timescale 1ns/1ps --top cnr_scan_tb --seed 1 --build-threads 4 \
+	-f $(SCAN_DIR)/chains.args $(SCAN_NETLISTS) $(SIM_MODELS) tests/scan/cnr_scan_tb.sv \
+	2>&1 | tee $(SCAN_DIR)/scan_sim.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan_sim.log
+
+.DEFAULT_GOAL :=
