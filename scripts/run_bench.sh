@@ -19,6 +19,15 @@ runs=(
   "+test=rate"
 )
 
+# Take the build command from the environment
+# The command must take Verilator's options, because sign-off builds the
+# same bench with Verilator.
+if [ -z "${SIMULATOR:-}" ]; then
+  echo "SIMULATOR is not set, run the bench through make bench"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
 # Collect the sources, packages first
 mapfile -t packages < <(ls rtl/common/*_pkg.sv rtl/engine/*_pkg.sv rtl/top/*_pkg.sv 2>/dev/null)
 mapfile -t modules < <(ls rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
@@ -40,8 +49,9 @@ done
 
 # Build the bench
 mkdir -p "$build"
-echo "building the testbench in $build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+echo "building the testbench in $build with $SIMULATOR"
+# shellcheck disable=SC2086
+if ! $SIMULATOR --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     --timescale 1ns/1ps -j "$jobs" --top-module cnr_tb \
     --Mdir "$build/obj" -o Vcnr_tb \
     "${packages[@]}" "${modules[@]}" "${models[@]}" tb/cnr_tb.sv > "$build/build.log" 2>&1; then

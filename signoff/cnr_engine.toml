@@ -5,6 +5,13 @@ design = "signoff/designs/cnr_engine.json"
 synth = "build/cnr_engine/synth.v"
 def = "build/cnr_engine/place.def"
 
+# The engine is tested where it stands in the top, beside these macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cnr_engine.sdc"]

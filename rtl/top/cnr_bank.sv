@@ -73,7 +73,7 @@ module cnr_bank (
   end
 
   // The macro has no collision handling
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0)
                    !(write_enable && read_enable && write_address == read_address))
     else $error("read and write of word %0d in one cycle", write_address);
 

@@ -288,11 +288,11 @@ module cnr_bank_switch
     assign xpose_write_address[9*bank+:9] = write_address;
     assign xpose_write_data[32*bank+:32]  = write_data;
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(ring_select[bank]))
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(ring_select[bank]))
       else $error("two loads on port B of ring bank %0d", bank);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(xpose_select[bank]))
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(xpose_select[bank]))
       else $error("two loads on port B of transpose bank %0d", bank);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(write_select[bank]))
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) $onehot0(write_select[bank]))
       else $error("two stores on port A of transpose bank %0d", bank);
   end
 
@@ -415,23 +415,23 @@ module cnr_bank_switch
 
   // Check the lane rule and the lockstep of the engines
   for (genvar engine = 0; engine < ENGINES; engine++) begin : lane_rule
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0)
                      &load_valid_q[2*engine+:2] |-> load_element_q[2*engine][0] != load_element_q[2*engine+1][0])
       else $error("engine %0d loads two elements of one parity", engine);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0)
                      &store_valid_q[2*engine+:2] |-> store_element_q[2*engine][0] != store_element_q[2*engine+1][0])
       else $error("engine %0d stores two elements of one parity", engine);
   end
 
   for (genvar lane = 2; lane < LANES; lane++) begin : lockstep
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) load_valid_q[lane] == load_valid_q[lane%2])
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) load_valid_q[lane] == load_valid_q[lane%2])
       else $error("load lane %0d out of step with engine 0", lane);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) store_valid_q[lane] == store_valid_q[lane%2])
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) store_valid_q[lane] == store_valid_q[lane%2])
       else $error("store lane %0d out of step with engine 0", lane);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0)
                      load_valid_q[lane] |-> load_element_q[lane] == load_element_q[lane%2])
       else $error("load lane %0d element differs from engine 0", lane);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0)
                      store_valid_q[lane] |-> store_element_q[lane] == store_element_q[lane%2])
       else $error("store lane %0d element differs from engine 0", lane);
   end

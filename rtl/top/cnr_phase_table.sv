@@ -194,7 +194,7 @@ module cnr_phase_table #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (request_end - request_head) <= (SLOT_BITS+1)'(REQUESTS))
+  assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) (request_end - request_head) <= (SLOT_BITS+1)'(REQUESTS))
     else $error("more than %0d phase requests waiting", REQUESTS);
 
 endmodule

@@ -197,13 +197,13 @@ module cnr_scheduler
 
   // Check the engines' lockstep
   for (genvar engine = 1; engine < ENGINES; engine++) begin : lockstep
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) job_ready[engine] == job_ready[0])
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) job_ready[engine] == job_ready[0])
       else $error("engine %0d job_ready differs from engine 0", engine);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) job_done[engine] == job_done[0])
+    assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) job_done[engine] == job_done[0])
       else $error("engine %0d job_done differs from engine 0", engine);
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) job_done[0] |-> done_pointer != write_pointer)
+  assert property (@(posedge clk) disable iff ($sampled(reset) !== 1'b0) job_done[0] |-> done_pointer != write_pointer)
     else $error("job_done without a job in flight");
 
 endmodule
