@@ -20,6 +20,11 @@ sdc = ["constraints/cnr_engine.sdc"]
 name = "shift"
 sdc = ["constraints/cnr_engine.sdc"]
 
+# Clock port, driven by the top's clock tree
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
 # Port budgets
 # The top's side of each crossing gets 45% of the period, and every
 # functional port is registered inside the engine.
