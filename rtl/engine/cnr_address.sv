@@ -29,13 +29,13 @@ module cnr_address
     write_address_next = '0;
     write_select_next  = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      read_positions[lane]                    = read_position(command.kind, command.step, 2'(lane));
-      write_positions[lane]                   = write_position(command.kind, command.step, 2'(lane));
-      read_banks[lane]                        = bank(read_positions[lane]);
-      write_banks[lane]                       = bank(write_positions[lane]);
-      read_address_next[read_banks[lane]]     = {command.set, slot(read_positions[lane])};
-      write_address_next[write_banks[lane]]   = {command.set, slot(write_positions[lane])};
-      write_select_next[write_banks[lane]]    = 2'(lane);
+      read_positions[lane]                  = read_position(command.kind, command.step, 2'(lane));
+      write_positions[lane]                 = write_position(command.kind, command.step, 2'(lane));
+      read_banks[lane]                      = bank(read_positions[lane]);
+      write_banks[lane]                     = bank(write_positions[lane]);
+      read_address_next[read_banks[lane]]   = {command.set, slot(read_positions[lane])};
+      write_address_next[write_banks[lane]] = {command.set, slot(write_positions[lane])};
+      write_select_next[write_banks[lane]]  = 2'(lane);
     end
   end
 

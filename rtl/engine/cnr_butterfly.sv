@@ -22,16 +22,12 @@ module cnr_butterfly
 );
 
   logic                   operand_valid;
+  logic [3:0][31:0]       operand_next;
   logic [3:0][31:0]       operand_data;
-  logic [3:0][1:0]        operand_select;
   logic                   operand_radix2;
   logic                   operand_inverse;
   logic                   operand_halve;
   logic                   partial_valid;
-  logic signed [15:0]     first_real [2];
-  logic signed [15:0]     first_imag [2];
-  logic signed [15:0]     second_real [2];
-  logic signed [15:0]     second_imag [2];
   logic signed [16:0]     partial_real_next [4];
   logic signed [16:0]     partial_imag_next [4];
   logic signed [16:0]     partial_real [4];
@@ -80,7 +76,13 @@ module cnr_butterfly
   assign partial_valid = valid_delay[1];
   assign result_valid  = valid_delay[2];
 
-  // Capture the register-file read
+  // Capture the register-file read in lane order
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      operand_next[lane] = read_data[input_select[lane]];
+    end
+  end
+
   cnr_clock_gate u_operand_gate (
     .clk      (clk),
     .enable   (valid),
@@ -89,8 +91,7 @@ module cnr_butterfly
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_data    <= read_data;
-    operand_select  <= input_select;
+    operand_data    <= operand_next;
     operand_radix2  <= radix2;
     operand_inverse <= inverse;
     operand_halve   <= halve;
@@ -100,14 +101,10 @@ module cnr_butterfly
   // Inputs 0 and 2 pair up, and so do 1 and 3, in both kinds of butterfly.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      first_real[pair]             = operand_data[operand_select[pair]][15:0];
-      first_imag[pair]             = operand_data[operand_select[pair]][31:16];
-      second_real[pair]            = operand_data[operand_select[pair + 2]][15:0];
-      second_imag[pair]            = operand_data[operand_select[pair + 2]][31:16];
-      partial_real_next[pair]      = 17'(first_real[pair]) + 17'(second_real[pair]);
-      partial_imag_next[pair]      = 17'(first_imag[pair]) + 17'(second_imag[pair]);
-      partial_real_next[pair + 2]  = 17'(first_real[pair]) - 17'(second_real[pair]);
-      partial_imag_next[pair + 2]  = 17'(first_imag[pair]) - 17'(second_imag[pair]);
+      partial_real_next[pair]     = 17'(signed'(operand_data[pair][15:0])) + 17'(signed'(operand_data[pair + 2][15:0]));
+      partial_imag_next[pair]     = 17'(signed'(operand_data[pair][31:16])) + 17'(signed'(operand_data[pair + 2][31:16]));
+      partial_real_next[pair + 2] = 17'(signed'(operand_data[pair][15:0])) - 17'(signed'(operand_data[pair + 2][15:0]));
+      partial_imag_next[pair + 2] = 17'(signed'(operand_data[pair][31:16])) - 17'(signed'(operand_data[pair + 2][31:16]));
     end
   end
 

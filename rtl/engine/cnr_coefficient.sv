@@ -32,34 +32,49 @@ module cnr_coefficient
   assign theta_lane = reorder[3:2];
 
   // Form the phase of each output lane
+  // Twiddles are whole multiples of 2048, 8192 or 64, so each is negated at its
+  // own width. In the in-place radix-2 stage, output lane t of step i holds
+  // output index {t[1], i, t[0]}.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [4:0]  product;
-      logic [4:0]  output_number;
-      logic [9:0]  twiddle_number;
-      logic [15:0] twiddle;
-      product        = 5'(lane) * {2'b00, command.step};
-      output_number  = output_index(read_position(command.kind, command.step, 2'(lane)));
-      twiddle_number = {5'd0, command.index} * {5'd0, output_number};
-      twiddle        = {twiddle_number, 6'd0};
+      logic [4:0] first_number;
+      logic [2:0] second_number;
+      logic [9:0] twiddle_number;
+      logic [4:0] output_number;
+      first_number   = 5'(lane) * {2'b00, command.step};
+      second_number  = {1'b0, 2'(lane) & {2{command.step[0]}}};
+      output_number  = {1'(lane / 2), command.step, 1'(lane % 2)};
+      twiddle_number = 10'({5'd0, command.index} * {5'd0, output_number});
       case (command.kind)
         KIND_FIRST: begin
-          phase_next[lane] = command.inverse ? {product, 11'd0} : -{product, 11'd0};
+          phase_next[lane] = {command.inverse ? first_number : -first_number, 11'd0};
+          zero_next[lane]  = (first_number == 5'd0);
         end
         KIND_SECOND: begin
-          phase_next[lane] = command.inverse ? {1'b0, 2'(lane) & {2{command.step[0]}}, 13'd0}
-                                             : -{1'b0, 2'(lane) & {2{command.step[0]}}, 13'd0};
+          phase_next[lane] = {command.inverse ? second_number : -second_number, 13'd0};
+          zero_next[lane]  = (second_number == 3'd0);
         end
         default: begin
           case (command.rule)
-            RULE_TWIDDLE_FORWARD: phase_next[lane] = -twiddle;
-            RULE_TWIDDLE_INVERSE: phase_next[lane] = twiddle;
-            RULE_ROTATION:        phase_next[lane] = -theta[lane];
-            default:              phase_next[lane] = 16'd0;
+            RULE_TWIDDLE_FORWARD: begin
+              phase_next[lane] = {-twiddle_number, 6'd0};
+              zero_next[lane]  = (twiddle_number == 10'd0);
+            end
+            RULE_TWIDDLE_INVERSE: begin
+              phase_next[lane] = {twiddle_number, 6'd0};
+              zero_next[lane]  = (twiddle_number == 10'd0);
+            end
+            RULE_ROTATION: begin
+              phase_next[lane] = -theta[lane];
+              zero_next[lane]  = (theta[lane] == 16'd0);
+            end
+            default: begin
+              phase_next[lane] = 16'd0;
+              zero_next[lane]  = 1'b1;
+            end
           endcase
         end
       endcase
-      zero_next[lane] = (phase_next[lane] == 16'd0);
     end
   end
 

@@ -16,9 +16,10 @@ module cnr_regfile
   output logic [1:0][31:0] store_data
 );
 
-  // Entry {set, slot} of bank b is word 16 b + entry. A butterfly reads and
-  // writes one entry of every bank, and the two lanes of a cycle always use
-  // two different banks, so each bank has one port of each kind.
+  // The 64 entries form four banks of 16, and word 16 b + {set, slot} holds
+  // an entry of bank b. A butterfly reads and writes one entry of every bank,
+  // and the two lanes of a cycle always use two different banks, so each bank
+  // has one read and one write port of each kind.
   logic [31:0]      entries [64];
   logic [1:0][1:0]  load_bank;
   logic [1:0][3:0]  load_address;

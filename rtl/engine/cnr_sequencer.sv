@@ -114,6 +114,8 @@ module cnr_sequencer
   endfunction
 
   // Launch the head job into the next set at its launch point
+  // A set launches as its last stage starts, so that each load returns in the
+  // cycle in which the store of the same entry reads the old result.
   assign launch_set = (frame == LAUNCH_SECOND);
   assign launch     = ((frame == LAUNCH_FIRST) || (frame == LAUNCH_SECOND))
                     && (queue_count != 2'd0)
