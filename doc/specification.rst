@@ -340,9 +340,11 @@ Lane rule
    same for every job and both engines.
 
 Phase requests
-   In pass 2 the engine requests its row's phases when the job starts. The top
-   returns the eight words in order, one a cycle at most, and all eight within
-   40 cycles of the request. The engine applies the rotation later than that.
+   In pass 2 the engine requests its row's phases with the job's first load
+   request. The top returns the eight words in order, one a cycle at most, and
+   all eight within 40 cycles of the request. The engine reads the first
+   phase 47 cycles after the request, and asserts that every phase is there
+   when it is read.
 
 Lockstep
    Both engines get their jobs in the same cycle and run identical programs,
@@ -352,6 +354,42 @@ Lockstep
    ``j = 4 (s >> 1) + (s & 1)``, ``s = 0 .. 15``. With the bank skew and the
    lane rule, the four lanes of both engines then use four different banks
    in every cycle, in every pass.
+
+Engine organization
+~~~~~~~~~~~~~~~~~~~
+
+The register file stands as four banks of sixteen entries. Position ``p``
+of a set lies in bank ``(p[4:3] + p[2:1] + 2 p[0]) mod 4``, so the four
+elements of every butterfly, and the two lanes of every load or store cycle,
+fall in different banks. A read is then a 16:1 multiplexer in the bank and a
+4:1 lane select into the butterfly's input register.
+
+The butterfly reads in cycle ``R``, forms the pair sums in ``R + 1``, the
+four-term sums with their rounding and saturation in ``R + 2``, multiplies in
+``R + 3`` and ``R + 4``, and writes back at the end of ``R + 5``. An entry read
+in cycle ``R`` can be read again in ``R + 6``, inside the 8-cycle loop.
+
+The two sets run half a job apart in a 48-cycle frame, so that the butterfly
+issues in every cycle of steady state. The forward radix-2 stage of pass 2
+writes its results out of place, in output order, so that the inverse
+transform starts from natural order.
+
+In load cycle ``4 j + l`` (``j = 0 .. 3``, ``l = 0 .. 3``), lane 0 loads element
+``8 l + 2 j`` and lane 1 element ``8 (l xor 1) + 2 j + 1``. Stores use the
+same cycle pattern with output indices ``4 j + l`` and ``16 + 4 j + (l xor 1)``.
+
+.. table:: Engine timing
+
+   =====================================  ======  ======  ======
+   Cycles                                 Pass 1  Pass 2  Pass 3
+   =====================================  ======  ======  ======
+   Steady state, a job pair               48      96      48
+   First job_start to last job_done       434     818     434
+   =====================================  ======  ======  ======
+
+A block therefore takes ``1634 + 2 d`` cycles, where ``d`` is the
+scheduler's delay from a pass's last ``job_done`` to the next pass's first
+``job_start``. The scheduler has ``d = 1``, which gives 1636 cycles a block.
 
 Schedule
 --------

@@ -49,3 +49,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# Unit testbench of the engine, which plays the top's role for both engines
+[[extra_bench]]
+top = "cnr_engine_tb"
+files = ["tb/cnr_engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=steady", "+test=late", "+test=stalls +seed=4", "+test=sparse +seed=7", "+test=reset +seed=9"]
