@@ -5,9 +5,8 @@ The plan was reviewed before design work began by working concrete cases
 through it: area and pins against the floorplan, timing budgets across the
 level boundary and the corners, the clock and supply plans, and the design's
 own hazards. Every fault below was shown with a failing case, and the plan
-was fixed before the RTL was written. Rows 18 to 21 come from the review of
-the revised plan, after the configuration parser and the engine schedule had
-changed. If you change the architecture, review it the same way and add the
+was fixed before the RTL was written. Rows 18 to 21 come from a second review of
+the plan, whose cases were checked against the design as built. If you change the architecture, review it the same way and add the
 result here.
 
 Severity is serious when the case breaks the function, a target or the
@@ -192,8 +191,9 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
        the packet, every word written so far stays written, and the rest of
        the packet is discarded, so the table cannot change under a later
        block (Baryte-CNR interface, Configuration packets).
-     - Model test of a sample inside a table packet, testbench run
-       ``config``
+     - Model test of a sample inside a table packet, testbench runs
+       ``config`` (a sample inside a packet) and ``table`` (packets on each
+       side of a block boundary)
    * - 20
      - Engines that drift out of step send two lanes to one bank in one
        cycle, and neither the banks nor the engines' lanes can be stalled.
@@ -202,8 +202,9 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
        identical programs, engine 0 takes job j and engine 1 job j + 2, the
        two lanes of an engine differ in element parity, and engine loads
        win over output reads (Baryte-CNR specification, Engine ports).
-     - Assertions in the bank wrapper on one access per bank port and on a
-       read and a write of one address, every testbench run
+     - Assertions in the bank switch and the bank wrapper on one access per
+       bank port, lockstep and lane parity, in every testbench run and
+       under random output stalls in run ``stall``
    * - 21
      - A table update in traffic holds the input stream for thousands of
        cycles, and a decimator built for short holds overflows.
