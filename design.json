@@ -59,7 +59,8 @@
       "+test=config",
       "+test=reset",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=rate"
+      "+test=rate",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -314,6 +314,7 @@ def table_packet(phases, first_word=0):
 WAIT_HEADER = "wait header"
 TABLE_DATA = "table data"
 DISCARD = "discard"
+REGISTER_OPEN = "register open"
 
 
 class StreamProcessor:
@@ -362,11 +363,11 @@ class StreamProcessor:
 
         if kind == KIND_REGISTER and address == DECHIRP_OFFSET:
             self.dechirp_offset = value
-            self.state = WAIT_HEADER
+            self.state = WAIT_HEADER if tlast else REGISTER_OPEN
             return True
         if kind == KIND_REGISTER and address == ROTATOR_ENABLE:
             self.rotator_enable = value & 1
-            self.state = WAIT_HEADER
+            self.state = WAIT_HEADER if tlast else REGISTER_OPEN
             return True
         if kind == KIND_TABLE:
             self.table_word = address
@@ -388,7 +389,7 @@ class StreamProcessor:
 
     def _sample(self, tdata):
         # A sample ends an open table packet, and the rest of it is discarded
-        if self.state == TABLE_DATA:
+        if self.state in (TABLE_DATA, REGISTER_OPEN):
             self.state = DISCARD
 
         self.samples.append(dechirp(tdata, self.dechirp_offset))

@@ -71,6 +71,55 @@ def tone_samples(bin_index, first, count, amplitude=2047):
     return beats
 
 
+def comb_signal(rows):
+    """Return one period (1024 samples) of a signal whose energy fills the given rows.
+
+    Each row k1 holds the bins k1 + 32 k2 at one magnitude, from a chirp of
+    period 32 on a carrier at bin k1. The sum is scaled to full scale.
+    """
+    n = np.arange(model.BLOCK_SIZE)
+    c = np.arange(32)
+    x = np.zeros(model.BLOCK_SIZE, complex)
+    for number, row in enumerate(rows):
+        chirp = np.exp(-1j * np.pi * (2 * number + 1) * c * c / 32)
+        x += np.exp(2j * np.pi * row * n / model.BLOCK_SIZE) * chirp[n % 32]
+    x *= 2047 / np.max(np.maximum(np.abs(x.real), np.abs(x.imag)))
+    return [(int(np.floor(v.real + 0.5)), int(np.floor(v.imag + 0.5))) for v in x]
+
+
+def comb_phases(signal, rows, phases):
+    """Return phases with the bins of the given rows set to the signal's own phase.
+
+    Those bins then add up in phase at output m1 = 0 of the inverse row transform.
+    """
+    spectrum = np.fft.fft(np.array([complex(i, q) for i, q in signal]))
+    result = list(phases)
+    for k in range(model.BLOCK_SIZE):
+        if k % 32 in rows:
+            result[k] = int(np.round(np.angle(spectrum[k]) / (2 * np.pi) * model.TURN)) % model.TURN
+    return result
+
+
+def rounding_phases(margin=1 << 10):
+    """Return the phases whose fine correction lies just below its rounding point.
+
+    The correction product of either output of the generator is then within
+    margin of a half LSB, so a change to its rounding shows in the result.
+    """
+    half = 1 << 20
+    phases = []
+    for p in range(model.TURN):
+        index = (p >> 6) & 0xFF
+        step = 201 * (p & 0x3F)
+        direct = model.QUARTER_TABLE[index]
+        mirror = model.QUARTER_TABLE[256 - index]
+        for magnitude in (direct, mirror):
+            if 0 < half - (magnitude * step) % (2 * half) <= margin:
+                phases.append(p)
+                break
+    return phases
+
+
 def register(address, value, tlast=1):
     return [(1, tlast, model.header_beat(model.KIND_REGISTER, address, value))]
 
@@ -109,6 +158,18 @@ def tone(verbose=True):
     beats = [model.sample_beat(*corners[n % 4], 0) for n in range(2 * model.HOP)]
     case.samples(beats, "I = Q corners turning by a quarter turn a sample, 2 blocks, "
                         "clipping at the rotator")
+
+    # Fill rows of both engines and rotate their bins into phase, so that the
+    # inverse row transforms saturate where their twiddle is the identity
+    groups = ((4, 5), (6, 7))
+    signals = [comb_signal(rows) for rows in groups]
+    for rows, signal in zip(groups, signals):
+        phases = comb_phases(signal, rows, phases)
+    case.configure(model.table_packet(phases), "table with the bins of rows 4 to 7 in phase with the combs below")
+    for rows, signal in zip(groups, signals):
+        first = case.segment_samples
+        beats = [model.sample_beat(*signal[n % model.BLOCK_SIZE], 0) for n in range(first, first + 2 * model.HOP)]
+        case.samples(beats, f"comb filling rows {rows[0]} and {rows[1]}, 2 blocks")
     return case
 
 
@@ -133,6 +194,17 @@ def table(verbose=True):
     case.samples(random_samples(generator, model.HOP - 1), "one block less one sample")
     case.configure(register(model.ROTATOR_ENABLE, 1), "ROTATOR_ENABLE = 1")
     case.samples(random_samples(generator, 1), "the block's last sample")
+
+    # Rotate and dechirp by phases whose fine correction sits next to its rounding point
+    phases = rounding_phases()
+    case.samples(random_samples(generator, 200), "into the next block")
+    thetas = [(-phases[(7 * k) % len(phases)]) % model.TURN for k in range(model.BLOCK_SIZE)]
+    case.configure(model.table_packet(thetas, 0x33),
+                   f"table D from word 0x33, {len(phases)} phases next to a rounding point of the fine correction")
+    beats = [model.sample_beat(generator.randint(-2048, 2047), generator.randint(-2048, 2047),
+                               (generator.randrange(256) << 16) | (-phases[n % len(phases)]) % model.TURN)
+             for n in range(3 * model.HOP - 200)]
+    case.samples(beats, "the same phases as phase error, to the end of the third block")
     return case
 
 
@@ -184,6 +256,11 @@ def config(verbose=True):
     case.configure(rest, "rest of the packet with a register header, discarded up to tlast")
     samples(500, "random")
 
+    case.configure(register(model.DECHIRP_OFFSET, 0x0A0A, tlast=0), "DECHIRP_OFFSET = 0x0a0a without tlast")
+    samples(1, "a sample inside the register packet")
+    case.configure(register(model.DECHIRP_OFFSET, 0x0B0B), "DECHIRP_OFFSET = 0x0b0b, discarded with the rest of the packet")
+    samples(50, "random")
+
     for offset in (0x0000, 0x8000, 0x4001, 0xFFFF, 0x1234):
         case.configure(register(model.DECHIRP_OFFSET, offset), f"DECHIRP_OFFSET = 0x{offset:04x}")
         samples(generator.randint(1, 60), "random")
@@ -213,9 +290,22 @@ def reset(verbose=True):
     return case
 
 
+def sweep(verbose=True):
+    generator = random.Random(0x5EED05)
+    case = Case("sweep", verbose)
+    case.configure(model.table_packet(random_phases(generator)), "stream 0: full table load")
+    case.configure(register(model.DECHIRP_OFFSET, 0x5A5A), "DECHIRP_OFFSET = 0x5a5a")
+    case.samples(random_samples(generator, model.HOP), "1 block")
+    case.reset()
+
+    case.samples(random_samples(generator, 2 * model.HOP),
+                 "stream 1: 2 blocks, no configuration, the table kept, cut by each reset of the sweep")
+    return case
+
+
 # Vector files
 
-CASES = (workload, tone, table, config, reset)
+CASES = (workload, tone, table, config, reset, sweep)
 
 
 def case_files(case):

@@ -407,6 +407,15 @@ class ParserTest(unittest.TestCase):
         self.assertEqual(self.processor.dechirp_offset, 0x0505)
         report("parser: a sample ends a table packet, the rest is discarded up to tlast")
 
+    def test_sample_inside_register_packet(self):
+        self.feed([self.register_write(0x0808, tlast=0)])
+        self.processor.beat(0, 0, model.sample_beat(1, 1, 0))
+        self.feed([self.register_write(0x0909)])
+        self.assertEqual(self.processor.dechirp_offset, 0x0808, "header after the sample was not discarded")
+        self.feed([self.register_write(0x0a0a)])
+        self.assertEqual(self.processor.dechirp_offset, 0x0a0a)
+        report("parser: a sample ends a register packet left open, the rest is discarded up to tlast")
+
     def test_discard_survives_samples(self):
         self.processor.beat(1, 0, (0x7 << 44))
         self.processor.beat(0, 0, model.sample_beat(1, 1, 0))

@@ -17,6 +17,7 @@ runs=(
   "+test=reset"
   "+test=reset_min +verilator+rand+reset+2"
   "+test=rate"
+  "+test=reset_sweep"
 )
 
 # Take the build command from the environment

@@ -514,7 +514,8 @@ module cnr_engine_tb;
           fail($sformatf("engine 1 finished at cycle %0d, engine 0 at %0d", run_cycle, run_length));
         end
         if (errors == 0) begin
-          $display("BENCH PASS after %0d cycles a role", run_length);
+          $display("[%s] %0d cycles a role", test_name, run_length);
+          $display("BENCH PASS");
         end else begin
           $display("BENCH FAIL with %0d errors", errors);
         end

@@ -40,6 +40,12 @@ module cnr_tb;
   localparam int RING_SLOTS = 2048;
   localparam int OVERLAP = 256;
 
+  // reset sweep settings, in cycles from the start of stream 1
+  localparam int SWEEP_PASS1_FIRST = 1000;
+  localparam int SWEEP_PASS1_STEPS = 26;
+  localparam int SWEEP_PASS2_FIRST = 1500;
+  localparam int SWEEP_PASS2_STEPS = 8;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -507,7 +513,7 @@ module cnr_tb;
 
     span = pulses * length + (pulses - 1) * gap;
     last_start = (pulses - 1) * (length + gap);
-    offer_until = cycle + longint'(span + 8);
+    offer_until = cycle + longint'(span) + 8;
     for (int p = 0; p < pulses; p++) begin
       reset_target[resets_issued] = stream;
       resets_issued++;
@@ -584,7 +590,7 @@ module cnr_tb;
 
     // Leave out the first blocks, which fill the ring, and the last, whose
     // output meets no engine loads and leaves early.
-    figure = int'((block_end[blocks - 2] - block_end[2] + longint'(blocks - 5)) / longint'(blocks - 4));
+    figure = int'((block_end[blocks - 2] - block_end[2] + longint'(blocks) - 5) / (longint'(blocks) - 4));
     $display("[%s] %0d cycles per block over blocks 3 to %0d", test_name, figure, blocks - 2);
     $display("FIGURE block_cycles %0d", figure);
   endtask
@@ -643,11 +649,13 @@ module cnr_tb;
     int next;
     int pulses;
     int gap;
+    int unsigned jitter;
 
     // power-up reset of one cycle from a random state
     pulse_reset(1, 1, 0, 0);
     for (int segment = 0; segment < 16; segment++) begin
-      play_stream(0, cycle + longint'(segment_cycles[segment] + int'(next_random(input_random) % 8) + 1), next);
+      jitter = next_random(input_random) % 8;
+      play_stream(0, cycle + longint'(segment_cycles[segment]) + longint'(jitter) + 1, next);
       pulses = 1 + (segment % 3);
       gap = 1 + (segment / 3) % 3;
       if (pulses == 1) $display("[%s] one-cycle reset at cycle %0d", test_name, cycle + 4);
@@ -655,6 +663,41 @@ module cnr_tb;
       pulse_reset(pulses, 1, gap, 0);
     end
     play_stream(0, 0, next);
+    finish_run();
+  endtask
+
+  // One-cycle resets in the first block of stream 1. The first group steps
+  // one cycle at a time across a pass-1 job, so that some reset meets every
+  // cycle of a job's stores. The second falls in pass 2 among phase fetches.
+  task automatic run_reset_sweep();
+    int stream_start;
+    int next;
+    int offsets [$];
+
+    for (int step = 0; step < SWEEP_PASS1_STEPS; step++) offsets.push_back(SWEEP_PASS1_FIRST + step);
+    for (int step = 0; step < SWEEP_PASS2_STEPS; step++) offsets.push_back(SWEEP_PASS2_FIRST + 7 * step);
+    if (stream_count != 2 || expected_stream_length[1] < 2 * BLOCK) begin
+      fail("sweep run needs two streams, the second of 2 blocks or more");
+      return;
+    end
+
+    // load the table and let stream 0 drain
+    pulse_reset(1, RESET_LENGTH, 0, 0);
+    play_stream(0, 0, next);
+    while (!stream_done) idle_cycle();
+    stream_start = next + 1;
+
+    // cut stream 1 at each offset
+    foreach (offsets[segment]) begin
+      pulse_reset(1, 1, 0, 1);
+      play_stream(stream_start, cycle + longint'(offsets[segment]), next);
+    end
+    $display("[%s] %0d one-cycle resets from %0d to %0d cycles into stream 1", test_name, offsets.size(),
+             SWEEP_PASS1_FIRST, offsets[offsets.size() - 1]);
+
+    // play stream 1 whole after one more reset
+    pulse_reset(1, 1, 0, 1);
+    play_stream(stream_start, 0, next);
     finish_run();
   endtask
 
@@ -698,6 +741,7 @@ module cnr_tb;
       "table", "rate": case_name = "table";
       "config": case_name = "config";
       "reset": case_name = "reset";
+      "reset_sweep": case_name = "sweep";
       default: begin
         abort($sformatf("unknown test '%s'", test_name));
       end
@@ -722,6 +766,7 @@ module cnr_tb;
       end
       "reset": run_case(1);
       "reset_min": run_reset_min();
+      "reset_sweep": run_reset_sweep();
       "rate": run_rate();
       default: ;
     endcase
