@@ -101,4 +101,28 @@ scan-sim: $$(foreach level,$$(call scan_levels,$(LEVEL)),$(BUILD_ROOT)/$$(level)
 	2>&1 | tee $(SCAN_DIR)/scan_sim.log
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan_sim.log
 
+# Netlist of a level's latest database, for the checks
+.PHONY: check-netlists check-clock-tree check-clock-tree-self-test
+check-netlists: $(LEVELS:%=check-netlist-%)
+check-netlist-%:
+	$(call layout,$*,flow/common/netlist.tcl,STAGE=$(call latest_stage,$*))
+
+# Clock tree of a level's latest database, both corners in one session
+# $(1) is the level and $(2) extra environment.
+clock_tree_check = $(call stage_env,$(1)) BUILD_DIR=$(CHECKS_DIR)/clock_tree/$(1) CORNERS="slow fast" \
+	SIGNOFF_MODE=func CHECK_DB=$(call latest,$(1)).odb CHECK_SPEF=$(wildcard $(call latest,$(1)).spef) \
+	CHECK_OUT=$(CHECKS_DIR)/clock_tree/$(1) $(2) laypnr -no_splash -threads $(THREADS) -exit scripts/check_clock_tree.tcl
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@status=0; \
+	$(call clock_tree_check,cnr_engine) 2>&1 | tee $(CHECKS_DIR)/clock_tree/cnr_engine.log || status=1; \
+	$(call clock_tree_check,cnr_top) 2>&1 | tee $(CHECKS_DIR)/clock_tree/cnr_top.log || status=1; \
+	exit $$status
+
+check-clock-tree-self-test:
+	@mkdir -p $(CHECKS_DIR)/self_test/clock_tree
+	$(call clock_tree_check,cnr_engine,CHECK_SELF_TEST=1 CHECK_OUT=$(CHECKS_DIR)/self_test/clock_tree/cnr_engine) \
+	2>&1 | tee $(CHECKS_DIR)/self_test/clock_tree/cnr_engine.log
+
 .DEFAULT_GOAL :=
