@@ -4,7 +4,7 @@ LEVEL ?= cnr_engine
 THREADS ?= 8
 BUILD_ROOT ?= build
 LEVELS := cnr_engine cnr_top
-FLOW_STAGES := floorplan pdn place
+FLOW_STAGES := floorplan pdn place cts route eco
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -32,7 +32,8 @@ SRAM_LEFS := $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 SRAM_LIBS_SLOW := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 SRAM_LIBS_FAST := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 ENGINE_VIEWS := $(BUILD_ROOT)/cnr_engine/views
-ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/cnr_engine.lef $(ENGINE_VIEWS)/cnr_engine_slow.lib $(ENGINE_VIEWS)/cnr_engine_fast.lib
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/cnr_engine.lef $(ENGINE_VIEWS)/cnr_engine_slow.lib $(ENGINE_VIEWS)/cnr_engine_typ.lib \
+	$(ENGINE_VIEWS)/cnr_engine_fast.lib
 SYNTH_LEFS_cnr_top := $(SRAM_LEFS)
 SYNTH_LIBS_cnr_top := $(SRAM_LIBS_SLOW)
 MACRO_LEFS_cnr_top := $(SRAM_LEFS) $(ENGINE_VIEWS)/cnr_engine.lef
@@ -42,7 +43,8 @@ MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE
 
 # Environment of every stage
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(1).sdc THREADS=$(THREADS) \
-	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))"
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
+	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP_$(1))"
 
 include tools/tools.mk
 
@@ -56,8 +58,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) of $* changed"; fi
 endef
 VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/common/picture.tcl flow/common/netlist.tcl
-COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS),$(wildcard flow/common/*.tcl))
+LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/figures.tcl \
+	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/wire_rc.tcl
+COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
+late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 
 # Synthesis
 $(BUILD_ROOT)/%/stamps/synth.sum: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl $$(SYNTH_LIBS_$$*) FORCE
@@ -81,33 +86,71 @@ $(BUILD_ROOT)/%/stamps/place.sum: $(BUILD_ROOT)/%/pdn.odb $(call stage_inputs,pl
 $(BUILD_ROOT)/%/place.odb $(BUILD_ROOT)/%/place.def: $(BUILD_ROOT)/%/stamps/place.sum
 	$(call layout,$*,flow/$*/place.tcl)
 
-# Abstract and timing views, one corner a session
-$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/place.odb flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
+# Clock tree, routing and the repair of the routed database, at both corners
+$(BUILD_ROOT)/%/stamps/cts.sum: $(BUILD_ROOT)/%/place.odb $(late_inputs)
+	$(stamp)
+$(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/stamps/cts.sum
+	$(call layout,$*,flow/common/cts.tcl,CORNERS="slow fast")
+
+$(BUILD_ROOT)/%/stamps/route.sum: $(BUILD_ROOT)/%/cts.odb $(late_inputs)
+	$(stamp)
+$(BUILD_ROOT)/%/route.odb $(BUILD_ROOT)/%/route.def: $(BUILD_ROOT)/%/stamps/route.sum
+	$(call layout,$*,flow/common/route.tcl,CORNERS="slow fast")
+
+$(BUILD_ROOT)/%/stamps/eco.sum: $(BUILD_ROOT)/%/route.odb $(late_inputs)
+	$(stamp)
+$(BUILD_ROOT)/%/eco.odb $(BUILD_ROOT)/%/eco.def $(BUILD_ROOT)/%/eco.spef: $(BUILD_ROOT)/%/stamps/eco.sum
+	$(call layout,$*,flow/common/eco.tcl,CORNERS="slow fast")
+
+# GDS, merged from the kit's cells, the SRAMs and the engine's own GDS
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS_cnr_top := $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds) $(BUILD_ROOT)/cnr_engine/final.gds
+$(BUILD_ROOT)/%/stamps/gds.sum: $(BUILD_ROOT)/%/eco.def flow/common/gds.py $$(MACRO_GDS_$$*) $$(MACRO_LEFS_$$*) FORCE
+	$(stamp)
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/stamps/gds.sum
+	@mkdir -p $(BUILD_ROOT)/$*/logs
+	klayout -zz -r flow/common/gds.py -rd design=$* -rd tech_file=$(KLAYOUT_TECH) \
+		-rd def_file=$(BUILD_ROOT)/$*/eco.def -rd output_file=$@ \
+		-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$*)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS_$*)" \
+		2>&1 | tee $(BUILD_ROOT)/$*/logs/gds.log
+
+# Abstract and timing views of the routed level, one corner a session
+$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/eco.odb $(BUILD_ROOT)/%/eco.spef flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
 	$(stamp)
 $(ENGINE_VIEWS)/cnr_engine.lef: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
 	$(call layout,cnr_engine,flow/common/abstract.tcl)
 $(ENGINE_VIEWS)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
 	$(call layout,cnr_engine,flow/common/timing_model.tcl,CORNERS=$*,_$*)
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 $(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.def flow/common/picture.tcl
-	$(call stage_env,$*) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
+	$(call stage_env,$*) STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
 	2>&1 | tee $(BUILD_ROOT)/$*/logs/picture.log
+$(BUILD_ROOT)/%/eco.png: $(BUILD_ROOT)/%/eco.def flow/common/picture.tcl
+	$(call stage_env,$*) STAGE=eco QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
+	2>&1 | tee $(BUILD_ROOT)/$*/logs/picture_eco.log
 
 # The top's floorplan needs the engine's views
 $(BUILD_ROOT)/cnr_top/stamps/floorplan.sum: $(ENGINE_VIEW_FILES)
 
 # Targets at one level
-.PHONY: synth floorplan pdn place views picture flow
+.PHONY: synth floorplan pdn place cts route eco gds views picture route-picture flow
 synth: $(BUILD_ROOT)/$(LEVEL)/synth.v
 floorplan: $(BUILD_ROOT)/$(LEVEL)/floorplan.odb
 pdn: $(BUILD_ROOT)/$(LEVEL)/pdn.odb
 place: $(BUILD_ROOT)/$(LEVEL)/place.odb
+cts: $(BUILD_ROOT)/$(LEVEL)/cts.odb
+route: $(BUILD_ROOT)/$(LEVEL)/route.odb
+eco: $(BUILD_ROOT)/$(LEVEL)/eco.odb
+gds: $(BUILD_ROOT)/$(LEVEL)/final.gds
 views: $(ENGINE_VIEW_FILES)
 picture: $(BUILD_ROOT)/$(LEVEL)/place.png
+route-picture: $(BUILD_ROOT)/$(LEVEL)/eco.png
 
 # Run a level as far as its stage scripts go
-last_stage = $(or $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage)))),floorplan)
+last_stage = $(or $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl flow/common/$(stage).tcl),$(stage)))),floorplan)
 flow: $(BUILD_ROOT)/$(LEVEL)/$(call last_stage,$(LEVEL)).odb
 
 # Prove the level's last netlist equal to its RTL, with scan held off
@@ -130,6 +173,54 @@ ci-flow:
 		$(MAKE) --no-print-directory LEVEL=$$level flow equiv || status=1; \
 	done; \
 	exit $$status
+
+# Checks of the targets that sign-off does not measure
+# Each level is checked at its latest database, so the top is checked placed
+# until it routes, and fails where that database cannot answer.
+latest_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage))))
+latest = $(BUILD_ROOT)/$(1)/$(call latest_stage,$(1))
+CHECKS_DIR := $(BUILD_ROOT)/checks
+PYTHON_EXE ?= python3
+CHECKS := check-regfile-gates check-regfile-loop check-clock-tree check-top-metal check-flat-timing
+
+.PHONY: checks checks-self-test $(CHECKS)
+check-regfile-gates: check-netlist-cnr_engine
+	python3 scripts/check_regfile_gates.py $(call latest,cnr_engine).v
+
+check-regfile-loop: check-netlist-cnr_engine
+	python3 scripts/check_regfile_loop.py --spef $(call latest,cnr_engine).spef --work $(CHECKS_DIR) \
+	$(call latest,cnr_engine).v
+
+check-top-metal:
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(PYTHON_EXE) scripts/check_top_metal.py --level $$level $(BUILD_ROOT)/$$level/final.gds || status=1; \
+	done; \
+	exit $$status
+
+check-flat-timing: check-netlists
+	python3 scripts/check_flat_timing.py --top-netlist $(call latest,cnr_top).v --top-spef $(call latest,cnr_top).spef \
+	--block cnr_engine,$(call latest,cnr_engine).v,$(call latest,cnr_engine).spef --work $(CHECKS_DIR)
+
+# Run every check, and fail if any fails
+checks:
+	@status=0; \
+	for check in $(CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# See each check fail on a doctored copy of the routed engine's files
+checks-self-test: check-netlist-cnr_engine
+	python3 scripts/check_regfile_gates.py --self-test --work $(CHECKS_DIR) $(call latest,cnr_engine).v
+	python3 scripts/check_regfile_loop.py --self-test --spef $(call latest,cnr_engine).spef --work $(CHECKS_DIR) \
+	$(call latest,cnr_engine).v
+	$(MAKE) --no-print-directory check-clock-tree-self-test
+	$(PYTHON_EXE) scripts/check_top_metal.py --self-test --level cnr_engine --work $(CHECKS_DIR) \
+	$(BUILD_ROOT)/cnr_engine/final.gds
+	python3 scripts/check_flat_timing.py --self-test --top cnr_engine --top-netlist $(call latest,cnr_engine).v \
+	--top-spef $(call latest,cnr_engine).spef --sdc constraints/cnr_engine.sdc --work $(CHECKS_DIR)
 
 # Every check that continuous integration runs
 .PHONY: ci

@@ -3,7 +3,8 @@ design = "signoff/designs/cnr_engine.json"
 
 [files]
 synth = "build/cnr_engine/synth.v"
-def = "build/cnr_engine/place.def"
+def = "build/cnr_engine/eco.def"
+gds = "build/cnr_engine/final.gds"
 
 # The engine is tested where it stands in the top, beside these macros
 [[macro]]

@@ -27,3 +27,36 @@ set strap_pitch 52.92
 # Placement
 set place_density 0.76
 set signal_layers Metal2-Metal4
+
+# Clock tree
+# Leaves drive eight pins at most, as Liberty's fanout limit asks. The skew
+# bound keeps the tree builder from trading skew for slack, which would move
+# the port registers away from the mean arrival that the port budgets use.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# Setup is repaired to 0.2 ns above zero, because sign-off extracts the slow
+# corner with 12% more capacitance than the flow's estimates and rules.
+set cts_setup_margin 0.2
+set cts_hold_margin 0.05
+
+# Routing
+# Signals stay on Metal2 to Metal4, because Metal5 carries the grid straps
+# that the top joins from above.
+set route_layers $signal_layers
+set route_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+# Global routing may end a few tracks over the reduced capacity on edges
+# that still have free tracks, as over the sine tables near the south edge.
+# Detailed routing clears such spots, so only a larger overflow stops the
+# stage.
+set route_overflow_limit 10
+set route_end_iteration 64
+set antenna_ratio_margin 10
+set antenna_guard_blocks {}
+
+# Repair of the routed database
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's
+# nominal rules that the flow uses, which cost a weakly driven path up to
+# 0.37 ns, so the repair aims that much above zero.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.03

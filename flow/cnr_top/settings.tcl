@@ -137,3 +137,57 @@ set place_density 0.60
 # latency is the registers' mean less macro_clock_advance.
 set macro_clock_advance 1.5
 set macro_clock_pins {A_CLK B_CLK}
+
+# Clock tree
+#
+# Leaves drive eight pins at most, as Liberty's fanout limit asks, and the
+# skew bound keeps the port registers near the mean arrival that the port
+# budgets count from. The tree builder balances the engines' clock pins by
+# the insertion delay in their timing views.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# Setup is repaired to 0.2 ns above zero, because sign-off extracts the slow
+# corner with 12% more capacitance than the flow's estimates and rules.
+set cts_setup_margin 0.2
+set cts_hold_margin 0.05
+
+# SRAM clock branch
+#
+# The SRAM clock pins get a tree of their own from a buffer on the clock
+# port's net, built after the register tree. Buffers of macro_clock_step_cell
+# are then added at the head of whichever branch is ahead until the SRAMs'
+# mean arrival is macro_clock_advance before the registers' at the slow
+# corner, within macro_clock_tolerance. The register tree is the one that
+# waits here, because the SRAM branch alone (about 0.8 ns) takes longer than
+# the register tree (about 1.8 ns) less the advance.
+set macro_clock_root_cell sg13g2_buf_16
+set macro_clock_step_cell sg13g2_buf_4
+set macro_clock_tolerance 0.06
+set macro_clock_max_steps 30
+
+# The SRAMs' inputs are repaired against a hold uncertainty of 0.10 ns, the
+# constraints' 0.05 ns and 0.05 ns more, so that they keep about 0.1 ns of
+# hold margin with the repair's own.
+set macro_hold_uncertainty 0.10
+
+# Routing
+#
+# Signals use Metal2 to Metal5 and leave TopMetal1 to the grid. Diodes guard
+# the nets into and out of the engines, whose abstract carries no antenna
+# figures.
+set route_layers $signal_layer_bottom-$signal_layer_top
+set route_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# A few tracks over the reduced Metal2 capacity on edges that still have
+# free tracks, as in the west strip, route clean in detail, so only a larger
+# overflow stops the stage.
+set route_overflow_limit 10
+set route_end_iteration 64
+set antenna_ratio_margin 10
+set antenna_guard_blocks [list $engine_master]
+
+# Repair of the routed database
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# nominal rules, so the repair aims 0.4 ns above zero, as in the engine.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.03

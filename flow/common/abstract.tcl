@@ -1,6 +1,6 @@
 # Abstract view
 
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source flow/common/kit.tcl
 file mkdir $build/views
 

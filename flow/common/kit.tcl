@@ -3,15 +3,18 @@
 # Stage conventions
 #
 # make runs one stage script per session, from the root of the checkout, as
-# flow/LEVEL/STAGE.tcl, with these environment variables:
+# flow/LEVEL/STAGE.tcl up to placement and flow/common/STAGE.tcl after it,
+# with these environment variables:
 #
 #   LEVEL        cnr_engine or cnr_top, also the name of the top module
 #   BUILD_DIR    build/LEVEL, where every output of the level goes
 #   SDC_FILE     constraints/LEVEL.sdc
 #   THREADS      thread count, 8 at most
 #   CORNERS      corners to load, "slow" unless a stage asks for "slow fast"
+#                (cts, route, eco) or a view for "typ" or "fast" alone
 #   MACRO_LEFS   LEF of every macro of the level (SRAMs, engine abstract)
-#   MACRO_LIBS_SLOW, MACRO_LIBS_FAST   Liberty of those macros at each corner
+#   MACRO_LIBS_SLOW, MACRO_LIBS_TYP, MACRO_LIBS_FAST   Liberty of those macros
+#                at each corner
 #
 # Each stage reads the database of the one before and writes its own:
 #
@@ -19,13 +22,21 @@
 #   floorplan   synth.v             -> BUILD_DIR/floorplan.odb
 #   pdn         floorplan.odb       -> BUILD_DIR/pdn.odb
 #   place       pdn.odb             -> BUILD_DIR/place.odb, place.def
-#   views       place.odb           -> BUILD_DIR/views/LEVEL.lef, LEVEL_slow.lib, LEVEL_fast.lib
+#   cts         place.odb           -> BUILD_DIR/cts.odb
+#   route       cts.odb             -> BUILD_DIR/route.odb, route.def, route.spef
+#   eco         route.odb           -> BUILD_DIR/eco.odb, eco.def, eco.spef
+#   gds         eco.def             -> BUILD_DIR/final.gds (KLayout, flow/common/gds.py)
+#   views       eco.odb             -> BUILD_DIR/views/LEVEL.lef, LEVEL_slow.lib, LEVEL_typ.lib,
+#                                      LEVEL_fast.lib
 #   netlist     STAGE.odb           -> BUILD_DIR/STAGE.v, STAGE_functional.v (no scan outputs)
 #
-# STAGE names the last stage that flow/LEVEL holds a script for, and that
-# stage's netlist is the one proved equal to the RTL.
+# STAGE names the last stage that a script exists for, and that stage's
+# netlist is the one proved equal to the RTL.
 #
-# Reports go to BUILD_DIR/reports and logs to BUILD_DIR/logs. A stage that
+# Reports go to BUILD_DIR/reports and logs to BUILD_DIR/logs. The stages
+# after placement print one line of figures each (setup and hold slack at
+# every corner, overflow, router violations, area), which begins with
+# "figures" and is kept in reports/STAGE_figures.rpt. A stage that
 # continues from a database calls read_db before it sources this file, which
 # then reads no LEF. make reruns a stage when the content of its inputs
 # (scripts, settings, constraints, the database before it) changes.
@@ -58,6 +69,7 @@ if {[info exists ::env(CORNERS)]} {
 }
 set cell_libs [dict create \
     slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -82,3 +94,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 # Estimate wires from the kit's layer figures
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal3 Metal4}
+
+# Cells and rules for routing
+# Filling leaves out the decap cells, whose Metal1 breaks M1.b next to
+# routed wires.
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

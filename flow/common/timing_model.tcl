@@ -1,6 +1,6 @@
 # Timing view at one corner
 
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source flow/common/kit.tcl
 file mkdir $build/views
 
@@ -16,6 +16,7 @@ puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $target
 read_sdc $view_sdc
 
-# Write the model from placement estimates
-estimate_parasitics -placement
+# Write the model from the routed wires
+set_propagated_clock [all_clocks]
+read_spef $build/eco.spef
 write_timing_model -library_name ${level}_$corners -cell_name $level $build/views/${level}_$corners.lib
