@@ -31,11 +31,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the engines' timing models by 10%, since sign-off counts a
-# hardened block's Liberty as a typical-only view
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */cnr_engine]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */cnr_engine]
-
 # Liberty's fanout limit of 8 holds on the clock tree too
 set_max_fanout 8 [current_design]
 
@@ -86,3 +81,17 @@ set_input_delay {*}$at_registers -max $test_share $test_inputs
 set_input_delay {*}$at_registers -min 0.0 $test_inputs
 set_output_delay {*}$at_registers -max $test_share $test_outputs
 set_output_delay {*}$at_registers -min 0.0 $test_outputs
+
+# Scan at the shift period in the layout flow
+# The layout flow times the functional clock with scan_en free, so that
+# repair sees the shift paths. The scan ports only move in test, where the
+# clock is 40 ns and shift mode times them, so here their setup gets five
+# cycles (38.45 ns, under the shift period) and their hold stays at the
+# same edge. Neither sign-off mode reads these lines.
+if {$mode eq "layout"} {
+    set scan_inputs [get_ports {scan_en scan_in*}]
+    set_multicycle_path -setup 5 -from $scan_inputs
+    set_multicycle_path -hold 4 -from $scan_inputs
+    set_multicycle_path -setup 5 -to $test_outputs
+    set_multicycle_path -hold 4 -to $test_outputs
+}

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cnr_top/synth.v"
-def = "build/cnr_top/place.def"
+def = "build/cnr_top/eco.def"
+gds = "build/cnr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +23,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "cnr_engine"
 lef = "build/cnr_engine/views/cnr_engine.lef"
-lib = { slow = "build/cnr_engine/views/cnr_engine_slow.lib", fast = "build/cnr_engine/views/cnr_engine_fast.lib" }
+gds = "build/cnr_engine/final.gds"
+lib = { slow = "build/cnr_engine/views/cnr_engine_slow.lib", typical = "build/cnr_engine/views/cnr_engine_typ.lib", fast = "build/cnr_engine/views/cnr_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
