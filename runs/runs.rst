@@ -16,12 +16,19 @@ placed at the level, without macros and filler.
    T1      7d275d7   cnr_top      synthesis   not run   not run   not run     n/a        n/a         212,270
    T2      7d275d7   cnr_engine   placement   +1.04     0         not run     not run    not run     781,500
    T2      7d275d7   cnr_top      placement   +0.86     0         not run     not run    not run     318,981
+   T3      54d2dfe   cnr_engine   routed      +0.75     0         +0.02       0          0           798,376
+   T3      54d2dfe   cnr_top      routed      -0.31     -0.47     +0.03       5          148         314,341
+   T4      d3a24db   cnr_engine   sign-off    +0.764    0         +0.059      n/a        0           798,376
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
-Synthesis slack is the synthesis tool's estimate with wires by fan-out,
+Hold is at the fast corner. Routed figures are the flow's own (T3) or the
+sign-off command's (T4). Synthesis slack is the synthesis tool's estimate with wires by fan-out,
 before any repair. Records of the runs that decided something:
 
 - ``t1_first_synthesis.rst``: cell counts of both levels and the engine
   count.
 - ``t2_trial_placement.rst``: both levels placed on the designed floorplan,
   the outline at 62%, and the SRAM read paths.
+- ``t3_clock_tree_and_routing.rst``: the clock tree with the SRAMs' early
+  branch, routing, the wire estimates and the top's scan_en paths.
+- ``t4_engine_signoff.rst``: the engine's full sign-off run.

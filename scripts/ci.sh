@@ -39,19 +39,32 @@ step model python3 -m unittest discover -s model
 step sine_table bash -c 'python3 scripts/make_sine_table.py build/ci/cnr_sine_table.sv && cmp build/ci/cnr_sine_table.sv rtl/common/cnr_sine_table.sv'
 
 # Function at each level
-step signoff_top_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.toml --only lock,design,bench,mutants
-step signoff_engine_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only lock,design,bench,mutants
+step signoff_top_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.toml --only lock,design,bench,coverage,mutants
+step signoff_engine_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only lock,design,bench,coverage,mutants
 step reset_xcheck make xcheck
 
-# Flow at full size, with the netlist proved equal to the RTL
+# Flow at full size to GDS, with the netlist proved equal to the RTL
 step flow make ci-flow
+step gds bash -c 'make LEVEL=cnr_engine gds && make LEVEL=cnr_top gds'
+step flow_gate python3 scripts/flow_gate.py
+step flow_gate_self_test python3 scripts/flow_gate.py --self-test
 
-# Constraints and placement before routing
+# Placement, macros, supplies and routing of each level
+step layout_engine verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only placement,macros,grid,routing --out build/signoff/cnr_engine.layout
+step layout_top verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.toml --only placement,macros,grid,routing --out build/signoff/cnr_top.layout
+
+# Constraints on the placed levels
 step early_engine verdict PARTIAL signoff run signoff/cnr_engine.toml --early build/cnr_engine/place.def
 step early_top verdict PARTIAL signoff run signoff/cnr_top.toml --early build/cnr_top/place.def
-step floorplan_engine python3 scripts/check_floorplan.py --level cnr_engine build/cnr_engine/place.def
-step floorplan_top python3 scripts/check_floorplan.py build/cnr_top/place.def
-step floorplan_self_test python3 scripts/check_floorplan.py --self-test build/cnr_top/place.def
+
+# Floorplan, scan and the targets that sign-off does not measure
+step floorplan_engine python3 scripts/check_floorplan.py --level cnr_engine build/cnr_engine/eco.def
+step floorplan_top python3 scripts/check_floorplan.py build/cnr_top/eco.def
+step floorplan_self_test python3 scripts/check_floorplan.py --self-test build/cnr_top/eco.def
+step checks make checks
+step checks_self_test make checks-self-test
+step scan_engine make LEVEL=cnr_engine scan-sim
+step scan_top make LEVEL=cnr_top scan-sim
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

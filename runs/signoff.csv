@@ -1,0 +1,15 @@
+name,figure,value
+cnr_engine,bench_block_cycles,1636
+cnr_engine,bench_max_source_fifo,709
+cnr_engine,cell_area_um2,798376
+cnr_engine,core_area_um2,1.05734e+06
+cnr_engine,die_area_um2,1.10203e+06
+cnr_engine,excepted_endpoints,0
+cnr_engine,exceptions,1
+cnr_engine,hold_slack_ns,0.059089
+cnr_engine,period_ns,7.69
+cnr_engine,power_mw,44.8861
+cnr_engine,setup_slack_ns,0.763719
+cnr_engine,synth_cells,49090
+cnr_engine,timed_endpoints,27533
+cnr_engine,wire_length_um,2.16404e+06
