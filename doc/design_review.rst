@@ -212,4 +212,6 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - No design change, because the hold is what keeps a load exact
        (row 3). The longest hold and the buffering that the decimator needs
        are stated in Baryte-CNR interface, Hold and stall limits.
-     - Testbench runs ``rate`` (``FIGURE max_source_fifo``) and ``stall``
+     - Testbench run ``rate``, which fails when its fixed-rate source queues
+       more than the 1,473 samples that the interface asks the decimator to
+       buffer (709 measured), and run ``stall``

@@ -121,6 +121,7 @@ module cnr_tb;
   int outputs_checked = 0;
   int beats_taken = 0;
   int max_source_fill = 0;
+  localparam int DECIMATOR_BUFFER = 1473;
   longint rate_start = 0;
   logic rate_active = 1'b0;
   longint offer_until = 0;
@@ -712,6 +713,10 @@ module cnr_tb;
     finish_run();
     $display("[%s] largest source queue %0d samples", test_name, max_source_fill);
     $display("FIGURE max_source_fifo %0d", max_source_fill);
+    // Hold the queue to the buffering that the interface asks of the decimator
+    if (max_source_fill > DECIMATOR_BUFFER) begin
+      fail($sformatf("source queue reached %0d samples, over the %0d that the decimator buffers", max_source_fill, DECIMATOR_BUFFER));
+    end
   endtask
 
   // Hold the design's assertions until the first reset
