@@ -82,16 +82,14 @@ set_input_delay {*}$at_registers -min 0.0 $test_inputs
 set_output_delay {*}$at_registers -max $test_share $test_outputs
 set_output_delay {*}$at_registers -min 0.0 $test_outputs
 
-# Scan at the shift period in the layout flow
+# Scan enable at the shift period in the layout flow
 # The layout flow times the functional clock with scan_en free, so that
-# repair sees the shift paths. The scan ports only move in test, where the
-# clock is 40 ns and shift mode times them, so here their setup gets five
-# cycles (38.45 ns, under the shift period) and their hold stays at the
-# same edge. Neither sign-off mode reads these lines.
+# repair sees the shift paths. scan_en only moves in test, where the clock
+# is 40 ns and shift mode times it, so here its setup gets five cycles
+# (38.45 ns, under the shift period) and its hold stays at the same edge.
+# The scan data ports keep the functional budget, which functional mode
+# times too. Neither sign-off mode reads these lines.
 if {$mode eq "layout"} {
-    set scan_inputs [get_ports {scan_en scan_in*}]
-    set_multicycle_path -setup 5 -from $scan_inputs
-    set_multicycle_path -hold 4 -from $scan_inputs
-    set_multicycle_path -setup 5 -to $test_outputs
-    set_multicycle_path -hold 4 -to $test_outputs
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
 }

@@ -425,16 +425,16 @@ Input ring occupancy
 Sizes and margins
 -----------------
 
-The main sizes follow from the plan's cell estimate and from the kit's macro
-views and Liberty. The cell areas are estimates until synthesis measures
-them, and every size derived from them (the outline, the channels and the
-engine outline) moves with them until the outline is fixed at RTL freeze.
-The SRAM figures are the kit's.
+The main sizes follow from the measured cell areas and from the kit's macro
+views and Liberty. The outline was fixed at RTL freeze (see RTL freeze
+below) from the placed areas of the trial placement, run T2 in the runs
+table. The SRAM figures are the kit's.
 
 Outline
 ~~~~~~~
 
-Utilization is counted as the standard-cell area of both levels, with each
+Utilization is counted as the placed standard-cell area of both levels
+(logic, scan flops, ties and repair buffers, without filler), with each
 engine instance counted, plus the SRAM area, over the core area outside the
 keep-out::
 
@@ -442,24 +442,39 @@ keep-out::
 
 .. table:: Areas
 
-   ================  ===========  ==========================================================
-   Item              Area (mm2)   Source
-   ================  ===========  ==========================================================
-   Eight banks       1.205        8 x 685.49 x 219.77 um, from the kit's LEF
-   Phase table       0.093        784.48 x 118.78 um, from the kit's LEF
-   Engine cells      0.848 each   2.2 mm2 of cells split by cell count, 42,000 of 109,000
-   Top cells         0.505        the remaining 25,000 of 109,000
-   Total             3.498
-   ================  ===========  ==========================================================
+   ================  ==============  ==============================================
+   Item              Area (um2)      Source
+   ================  ==============  ==============================================
+   Eight banks       1,205,234       8 x 685.49 x 219.77 um, from the kit's LEF
+   Phase table       93,148          784.48 x 118.78 um, from the kit's LEF
+   Engine cells      780,430 each    placed engine, run T2
+   Top cells         321,000         placed top, run T2
+   Total             3,180,242
+   ================  ==============  ==============================================
 
-At 62% the core outside the keep-out must be 3.498 / 0.62 = 5.643 mm2. A die
-of width W and height W / 1.4 with a keep-out of side W / 5 has
-W^2 (1/1.4 - 1/25) = 0.674 W^2 of it, so W = 2.893 mm, the height is
-2.066 mm and the keep-out is 0.579 mm. The layout insets the core by 8.16 um
-on the west and east edges and 7.56 um on the south edge, runs it up to the
-north edge and rounds it to whole sites and rows. The die is then
-2,905.92 um by 2,075.22 um with a keep-out of 581.18 um, and the
-utilization is 62.0%.
+At 62% the core outside the keep-out must be 3,180,242 / 0.62 =
+5,129,423 um2. A die of width W and height W / 1.4 with a keep-out of side
+W / 5 has about W^2 (1/1.4 - 1/25) of it, less the core margins. The layout
+insets the core by 8.16 um on the west and east edges, 7.56 um on the south
+edge and 3.78 um on the north edge, solves for W with the margins, and
+rounds the core to whole sites and rows.
+
+.. table:: Outline at RTL freeze
+
+   ==============================  ==================
+   Item                            Value
+   ==============================  ==================
+   Die                             2,773.44 x 1,980.72 um
+   Die area                        5,493,408 um2
+   Keep-out (northeast corner)     554.69 x 554.69 um
+   Core outside the keep-out       5,128,730 um2
+   Utilization                     62.01%
+   ==============================  ==================
+
+The synthesized areas alone (212,270 um2 at the top and 685,566 um2 an
+engine, run T1) would give a die 2,641 um wide, too narrow for the band
+below, which needs 2,758 um. The utilization is held on the placed design,
+so the placed areas size the outline.
 
 Bank band
 ~~~~~~~~~
@@ -467,10 +482,10 @@ Bank band
 A bank turned a quarter turn is 219.77 um wide and 685.49 um tall, with its
 signal pins on one long edge, so the banks stand in pairs facing a shared
 channel. Eight banks and four channels of 100 um take
-8 x 219.77 + 4 x 100 = 2,158 um. West of the keep-out the core is 2,317 um
-wide. The floorplan keeps 20 um behind each of the first three pairs and
-20 um from the keep-out and gives the rest to the channels, which come to
-about 120 um.
+8 x 219.77 + 4 x 100 = 2,158 um. West of the keep-out the core is about
+2,210 um wide. The floorplan keeps 10 um behind each of the first three
+pairs and 10 um from the keep-out and gives the rest to the channels, which
+come to 102.72 um.
 
 The minimum of 100 um is set by routing. About 180 signals leave a channel
 through its south end on Metal2 and Metal4, and 100 um holds 208 tracks on
@@ -479,17 +494,18 @@ each of them at the 0.48 um pitch, so the signals take less than half.
 Engine outline
 ~~~~~~~~~~~~~~
 
-An engine is hardened at about 70% of its own core, so its outline is
-0.848 / 0.70 = 1.21 mm2, about 1.10 mm square. Below the band the core is
-1,382 um tall. With the engines 30 um above the core's south edge, about
-250 um is left between them and the band for the bank switch. Across, the
-two engines, the turned table (118.78 um) and the gaps of 60 um on its pin
-side and 30 um behind it take 2,409 um of the core's 2,890 um. The remaining
-480 um is shared by the west strip (input port and dechirp) and the east
-strip (output unit), which also has the room east of the band below the
-keep-out. The top's own cells then fill about a quarter of the 1.92 mm2 left
-to them, because the channels and the switch strip are mostly wire. These
-sizes are estimates until the engine is synthesized.
+An engine is hardened at about 70% of its own core. Its synthesized cells
+with the scan flops swapped in take about 740,000 um2 (run T1), which at 70%
+needs a core of 1,057,342 um2. The core is 1,080.00 um wide (2,250 sites) and
+979.02 um tall (259 rows), and the die 1,100.16 x 1,001.70 um. After repair
+and the clock tree the engine's core is 75.5% full (run T4).
+
+Below the band, the engines stand 30 um above the core's south edge with
+about 250 um between them and the band for the bank switch. Across, the two
+engines, the turned table (118.78 um) and its gaps leave a west strip of
+about 181 um for the input port and dechirp and an east strip of about
+117 um for the output unit, which also has the room east of the band below
+the keep-out.
 
 SRAM read
 ~~~~~~~~~

@@ -203,11 +203,14 @@ puts "pdn: [llength $stripes] TopMetal1 stripes, [llength $filled] of them fill"
 # rails' via stacks to TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+
+# Add one TopMetal1 stripe at each centre
+# A strap's offset places its centre line, not its lower edge.
 set core_width [expr {$core_right - $core_left}]
 foreach stripe $stripes {
     lassign $stripe centre net
     add_pdn_stripe -grid core -layer $stripe_layer -width $stripe_width -pitch $core_width \
-        -offset [expr {$centre - $half - $core_left}] -number_of_straps 1 -nets $net -extend_to_boundary
+        -offset [expr {$centre - $core_left}] -number_of_straps 1 -nets $net -extend_to_boundary
 }
 # Keep the rail via stacks narrow, since each one blocks Metal2 to Metal4
 add_pdn_connect -grid core -layers [list Metal1 $stripe_layer] -max_columns $rail_via_columns
@@ -241,7 +244,7 @@ foreach inst $srams {
             foreach {net y} [list VDD $power_y VSS $ground_y] {
                 if {$y + $strap_width / 2.0 > $inst_top} continue
                 add_pdn_stripe -grid $grid_name -layer $strap_layer -width $strap_width -pitch [expr {$inst_top - $inst_bottom}] \
-                    -offset [expr {$y - $strap_width / 2.0 - $inst_bottom}] -number_of_straps 1 -nets $net
+                    -offset [expr {$y - $inst_bottom}] -number_of_straps 1 -nets $net
             }
         }
         incr straps
@@ -256,6 +259,29 @@ define_pdn_grid -name engine -macro -cells [list $engine_master] -voltage_domain
 add_pdn_connect -grid engine -layers [list Metal5 $stripe_layer]
 
 pdngen -skip_trim -dont_add_pins
+
+# Snap the grid's shapes to the manufacturing grid
+# A stripe under the keep-out stops one spacing short of the blockage, whose
+# lower edge is a fifth of the die width and lies off the grid. Such an edge
+# is moved inward to the next grid point.
+set grid_step [$tech getManufacturingGrid]
+set snapped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set x0 [expr {int(ceil(double([$box xMin]) / $grid_step)) * $grid_step}]
+            set y0 [expr {int(ceil(double([$box yMin]) / $grid_step)) * $grid_step}]
+            set x1 [expr {int(floor(double([$box xMax]) / $grid_step)) * $grid_step}]
+            set y1 [expr {int(floor(double([$box yMax]) / $grid_step)) * $grid_step}]
+            if {[list $x0 $y0 $x1 $y1] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+            odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType] [$box getDirection]
+            odb::dbSBox_destroy $box
+            incr snapped
+        }
+    }
+}
+puts "pdn: $snapped grid shapes snapped to the manufacturing grid"
 
 # Add the supply pins
 # Supply enters only at the north edge, where the pad ring's supply pads
