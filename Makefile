@@ -227,6 +227,26 @@ checks-self-test: check-netlist-cnr_engine
 ci:
 	bash scripts/ci.sh
 
+# Sign-off of every level from RTL to GDS, then the project's own checks
+# Each step runs even when one before it fails, and the target fails if any
+# step does. Only SIGNOFF PASS at both levels and passing checks sign off.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=cnr_engine gds views || status=1; \
+	signoff run signoff/cnr_engine.toml || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cnr_top gds || status=1; \
+	signoff run signoff/cnr_top.toml || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	python3 scripts/flow_gate.py || status=1; \
+	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
 

@@ -619,3 +619,12 @@ Configuration
 Configuration beats share the input stream with samples, marked by
 ``s_axis_tuser``. The packet format, the registers and the rules for holds,
 truncated packets and resets are part of the interface description.
+
+RTL freeze
+----------
+
+The RTL is frozen from the landing that carries run T5 in the runs table,
+whose layout is built from it at both levels and whose engine passes
+sign-off. The outline is fixed from then on as the Outline section gives
+it. A later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded in the runs table with that reason.

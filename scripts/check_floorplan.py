@@ -78,7 +78,8 @@ def read_lef(path, masters, layers, vias):
     for match in re.finditer(r"^LAYER (\S+)\s+TYPE\s+(\w+)", text, re.M):
         if match.group(2) == "ROUTING" and match.group(1) not in layers:
             layers.append(match.group(1))
-    for match in re.finditer(r"^VIA (\S+).*?^END \1", text, re.S | re.M):
+    # The technology LEF spells the keyword "Via" and pads it with spaces
+    for match in re.finditer(r"^VIA\s+(\S+).*?^\s*END \1", text, re.S | re.M | re.I):
         vias[match.group(1)] = set(re.findall(r"LAYER (\S+) ;", match.group(0)))
 
 

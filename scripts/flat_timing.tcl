@@ -51,6 +51,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+# Leave the ports to the level's own timing
+# Port budgets count from the mean clock arrival of the top's registers,
+# which a flat session moves by averaging in the engines' registers too
+# (0.2 ns earlier). Sign-off times the ports at the top with the top's own
+# mean, so this session judges the paths between registers alone.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+puts "flat: ports left to the level's own timing"
+
 # Report setup and hold
 report_worst_slack -max -digits 4
 report_tns -max -digits 4
