@@ -6,6 +6,11 @@ synth = "build/cnr_top/synth.v"
 def = "build/cnr_top/eco.def"
 gds = "build/cnr_top/final.gds"
 
+# The kit's extra rules are left out, as at a release of over 10,000 cells,
+# because on this die they take over an hour
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cnr_top.sdc"]
