@@ -19,6 +19,8 @@ placed at the level, without macros and filler.
    T3      54d2dfe   cnr_engine   routed      +0.75     0         +0.02       0          0           798,376
    T3      54d2dfe   cnr_top      routed      -0.31     -0.47     +0.03       5          148         314,341
    T4      d3a24db   cnr_engine   sign-off    +0.764    0         +0.059      n/a        0           798,376
+   T5      113b207   cnr_top      sign-off    +1.161    0         +0.043      5          0           321,450
+   T6      41069cf   cnr_top      sign-off    +1.161    0         +0.043      5          0           326,133
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 Hold is at the fast corner. Routed figures are the flow's own (T3) or the
@@ -32,3 +34,4 @@ before any repair. Records of the runs that decided something:
 - ``t3_clock_tree_and_routing.rst``: the clock tree with the SRAMs' early
   branch, routing, the wire estimates and the top's scan_en paths.
 - ``t4_engine_signoff.rst``: the engine's full sign-off run.
+- ``t5_top_signoff.rst``: the top's full sign-off runs T5 and T6.
