@@ -27,11 +27,10 @@ Hold is at the fast corner. Routed figures are the flow's own (T3) or the
 sign-off command's (T4). Synthesis slack is the synthesis tool's estimate with wires by fan-out,
 before any repair. Records of the runs that decided something:
 
-- ``t1_first_synthesis.rst``: cell counts of both levels and the engine
-  count.
-- ``t2_trial_placement.rst``: both levels placed on the designed floorplan,
-  the outline at 62%, and the SRAM read paths.
-- ``t3_clock_tree_and_routing.rst``: the clock tree with the SRAMs' early
-  branch, routing, the wire estimates and the top's scan_en paths.
-- ``t4_engine_signoff.rst``: the engine's full sign-off run.
-- ``t5_top_signoff.rst``: the top's full sign-off runs T5 and T6.
+- T1: first synthesis and the engine count.
+- T2: trial placement of both levels, the outline at 62% and the SRAM read
+  paths.
+- T3: clock tree and routing of both levels, with the SRAMs' early branch,
+  the wire estimates and the top's scan_en paths.
+- T4: sign-off of the engine.
+- T5 and T6: sign-off of the top level.
