@@ -45,8 +45,9 @@ The antenna check still finds the same net at the same ratio::
    fail nets: 1 nets break an antenna rule: net5742 on Metal3 at
    ring_banks[2].u_ring_bank.u_macro/B_ADDR[3] (ratio 222.53, at most 200.00)
 
-The 30% margin did not change it, and the flow's own antenna check after
-routing finds no violation on the same wires, so the two checks read this
-net differently. That difference is not yet diagnosed; the net stands in
+The 30% margin did not change it. The flow's own antenna check after
+routing finds no violation on the same wires, and the kit's antenna deck,
+made stricter as the sign-off notes for IHP describe, finds no marker in the
+GDS of T6, so the checks read this net differently. That difference is not yet diagnosed; the net stands in
 ``signoff/pending``. The static drop of both levels adds up to 0.66%,
 within the 3% per rail.
