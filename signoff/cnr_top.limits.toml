@@ -47,3 +47,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_block_cycles"
 max = 1920
+
+# outline at 62% starting utilization, fixed at RTL freeze
+# 2773.44 x 1980.72 um, keep-out 554.69 um square at the northeast corner
+[[goal]]
+figure = "die_area_um2"
+max = 5493500
