@@ -52,6 +52,7 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set route_overflow_limit 10
 set route_end_iteration 64
 set antenna_ratio_margin 10
+set antenna_rounds 3
 set antenna_guard_blocks {}
 
 # Repair of the routed database

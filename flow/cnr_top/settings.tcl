@@ -184,8 +184,10 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set route_overflow_limit 10
 set route_end_iteration 64
 # Detailed routing lengthened one SRAM address net past the limit (ratio 222
-# against 200) after a repair at a 10% margin, so the top repairs at 30%.
+# against 200) after a repair at a 10% margin, so the top repairs at 30%, on
+# the global routes and again on the detailed wires.
 set antenna_ratio_margin 30
+set antenna_rounds 3
 set antenna_guard_blocks [list $engine_master]
 
 # Repair of the routed database

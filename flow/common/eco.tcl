@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/$level/settings.tcl
 source flow/common/figures.tcl
 source flow/common/wire_rc.tcl
+source flow/common/antenna_repair.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -95,6 +96,7 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     # Route the changed nets and fill again
     detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    repair_routed_antennas $build/reports/eco_drc.rpt
     filler_placement $fill_cells
     global_connect
     check_placement

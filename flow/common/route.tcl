@@ -5,6 +5,7 @@ source flow/common/kit.tcl
 source flow/$level/settings.tcl
 source flow/common/figures.tcl
 source flow/common/wire_rc.tcl
+source flow/common/antenna_repair.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -48,6 +49,10 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set drc_count [drt::detailed_route_num_drvs]
 puts "route: $drc_count router violations"
+
+# Repair antennas on the detailed wires
+repair_routed_antennas $build/reports/route_drc.rpt
+set drc_count [drt::detailed_route_num_drvs]
 check_antennas -report_file $build/reports/route_antenna.rpt
 
 # Fill the rows
