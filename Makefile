@@ -50,13 +50,40 @@ include tools/tools.mk
 
 # Content stamps
 # A stage depends on its stamp, which holds the checksums of the stage's
-# inputs and is rewritten only when one of them changes. A new date alone
-# therefore reruns nothing.
+# inputs. A stage that finishes records the checksums of its stamp and of
+# each output beside the stamp. The stamp is rewritten, and the stage runs
+# again, when an input's content changes or when an output differs from the
+# one its last finished run recorded. A stage that was stopped part way, or
+# an output that was written over, therefore never passes for current,
+# however new its date, and a new date alone reruns nothing.
+# Each stage is one target, named by its first output, and later stages
+# depend on that one only. Make 4.4 reran the other members of a rule with
+# several targets when their stamp had been checked for another goal of the
+# same run, so a stage could run twice in one make, after a later stage had
+# read its first outputs.
+# $(1) lists the stage's outputs and $(2) the inputs that are hashed but are
+# not targets, such as the other outputs of an earlier stage.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) of $* changed"; fi
+	@sha256sum $(filter-out FORCE,$^) $(2) > $@.new
+	@if ! cmp -s $@.new $@; then \
+		mv $@.new $@; echo "Inputs of $(basename $(@F)) of $* changed"; \
+	elif ! { $(foreach output,$(1),sha256sum --check --status $(@D)/$(notdir $(output)).done 2>/dev/null &&) true; }; then \
+		mv $@.new $@; echo "Outputs of $(basename $(@F)) of $* are not those of a finished run"; \
+	else \
+		rm $@.new; \
+	fi
 endef
+
+# Forget and record the finished outputs of a stage
+# $(1) is the stamp and $(2) lists the outputs.
+define unfinish
+	@rm -f $(foreach output,$(2),$(dir $(1))$(notdir $(output)).done)
+endef
+define finish
+	@$(foreach output,$(2),sha256sum $(1) $(output) > $(dir $(1))$(notdir $(output)).done;) true
+endef
+
 VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/common/picture.tcl flow/common/netlist.tcl
 LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/figures.tcl \
 	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/antenna_repair.tcl \
@@ -67,71 +94,99 @@ late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) co
 
 # Synthesis
 $(BUILD_ROOT)/%/stamps/synth.sum: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl $$(SYNTH_LIBS_$$*) FORCE
-	$(stamp)
+	$(call stamp,$(BUILD_ROOT)/$*/synth.v)
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/stamps/synth.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/synth.v)
 	$(call synthesize,$*)
+	$(call finish,$<,$(BUILD_ROOT)/$*/synth.v)
 
 # Floorplan, power grid and placement
 $(BUILD_ROOT)/%/stamps/floorplan.sum: $(BUILD_ROOT)/%/synth.v $(call stage_inputs,floorplan)
-	$(stamp)
+	$(call stamp,$(BUILD_ROOT)/$*/floorplan.odb)
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/stamps/floorplan.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/floorplan.odb)
 	$(call layout,$*,flow/$*/floorplan.tcl)
+	$(call finish,$<,$(BUILD_ROOT)/$*/floorplan.odb)
 
 $(BUILD_ROOT)/%/stamps/pdn.sum: $(BUILD_ROOT)/%/floorplan.odb $(call stage_inputs,pdn)
-	$(stamp)
+	$(call stamp,$(BUILD_ROOT)/$*/pdn.odb)
 $(BUILD_ROOT)/%/pdn.odb: $(BUILD_ROOT)/%/stamps/pdn.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/pdn.odb)
 	$(call layout,$*,flow/$*/pdn.tcl)
+	$(call finish,$<,$(BUILD_ROOT)/$*/pdn.odb)
 
 $(BUILD_ROOT)/%/stamps/place.sum: $(BUILD_ROOT)/%/pdn.odb $(call stage_inputs,place)
-	$(stamp)
-$(BUILD_ROOT)/%/place.odb $(BUILD_ROOT)/%/place.def: $(BUILD_ROOT)/%/stamps/place.sum
+	$(call stamp,$(BUILD_ROOT)/$*/place.odb $(BUILD_ROOT)/$*/place.def)
+$(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/stamps/place.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/place.odb $(BUILD_ROOT)/$*/place.def)
 	$(call layout,$*,flow/$*/place.tcl)
+	$(call finish,$<,$(BUILD_ROOT)/$*/place.odb $(BUILD_ROOT)/$*/place.def)
 
 # Clock tree, routing and the repair of the routed database, at both corners
 $(BUILD_ROOT)/%/stamps/cts.sum: $(BUILD_ROOT)/%/place.odb $(late_inputs)
-	$(stamp)
+	$(call stamp,$(BUILD_ROOT)/$*/cts.odb)
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/stamps/cts.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/cts.odb)
 	$(call layout,$*,flow/common/cts.tcl,CORNERS="slow fast")
+	$(call finish,$<,$(BUILD_ROOT)/$*/cts.odb)
 
 $(BUILD_ROOT)/%/stamps/route.sum: $(BUILD_ROOT)/%/cts.odb $(late_inputs)
-	$(stamp)
-$(BUILD_ROOT)/%/route.odb $(BUILD_ROOT)/%/route.def: $(BUILD_ROOT)/%/stamps/route.sum
+	$(call stamp,$(BUILD_ROOT)/$*/route.odb $(BUILD_ROOT)/$*/route.def)
+$(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/stamps/route.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/route.odb $(BUILD_ROOT)/$*/route.def)
 	$(call layout,$*,flow/common/route.tcl,CORNERS="slow fast")
+	$(call finish,$<,$(BUILD_ROOT)/$*/route.odb $(BUILD_ROOT)/$*/route.def)
 
 $(BUILD_ROOT)/%/stamps/eco.sum: $(BUILD_ROOT)/%/route.odb $(late_inputs)
-	$(stamp)
-$(BUILD_ROOT)/%/eco.odb $(BUILD_ROOT)/%/eco.def $(BUILD_ROOT)/%/eco.spef: $(BUILD_ROOT)/%/stamps/eco.sum
+	$(call stamp,$(BUILD_ROOT)/$*/eco.odb $(BUILD_ROOT)/$*/eco.def $(BUILD_ROOT)/$*/eco.spef)
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/stamps/eco.sum
+	$(call unfinish,$<,$(BUILD_ROOT)/$*/eco.odb $(BUILD_ROOT)/$*/eco.def $(BUILD_ROOT)/$*/eco.spef)
 	$(call layout,$*,flow/common/eco.tcl,CORNERS="slow fast")
+	$(call finish,$<,$(BUILD_ROOT)/$*/eco.odb $(BUILD_ROOT)/$*/eco.def $(BUILD_ROOT)/$*/eco.spef)
 
 # GDS, merged from the kit's cells, the SRAMs and the engine's own GDS
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS_cnr_top := $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds) $(BUILD_ROOT)/cnr_engine/final.gds
-$(BUILD_ROOT)/%/stamps/gds.sum: $(BUILD_ROOT)/%/eco.def flow/common/gds.py $$(MACRO_GDS_$$*) $$(MACRO_LEFS_$$*) FORCE
-	$(stamp)
+$(BUILD_ROOT)/%/stamps/gds.sum: $(BUILD_ROOT)/%/eco.odb flow/common/gds.py $$(MACRO_GDS_$$*) $$(MACRO_LEFS_$$*) FORCE
+	$(call stamp,$(BUILD_ROOT)/$*/final.gds,$(BUILD_ROOT)/$*/eco.def)
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/stamps/gds.sum
+	$(call unfinish,$<,$@)
 	@mkdir -p $(BUILD_ROOT)/$*/logs
 	klayout -zz -r flow/common/gds.py -rd design=$* -rd tech_file=$(KLAYOUT_TECH) \
 		-rd def_file=$(BUILD_ROOT)/$*/eco.def -rd output_file=$@ \
 		-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$*)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS_$*)" \
 		2>&1 | tee $(BUILD_ROOT)/$*/logs/gds.log
+	$(call finish,$<,$@)
 
 # Abstract and timing views of the routed level, one corner a session
-$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/eco.odb $(BUILD_ROOT)/%/eco.spef flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
-	$(stamp)
+$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/eco.odb flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ENGINE_VIEW_FILES),$(BUILD_ROOT)/$*/eco.spef)
 $(ENGINE_VIEWS)/cnr_engine.lef: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
+	$(call unfinish,$<,$@)
 	$(call layout,cnr_engine,flow/common/abstract.tcl)
+	$(call finish,$<,$@)
 $(ENGINE_VIEWS)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
+	$(call unfinish,$<,$@)
 	$(call layout,cnr_engine,flow/common/timing_model.tcl,CORNERS=$*,_$*)
+	$(call finish,$<,$@)
 
 # Pictures of the placed and the routed layout
-$(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.def flow/common/picture.tcl
+$(BUILD_ROOT)/%/stamps/place_picture.sum: $(BUILD_ROOT)/%/place.odb flow/common/picture.tcl $$(MACRO_LEFS_$$*) FORCE
+	$(call stamp,$(BUILD_ROOT)/$*/place.png,$(BUILD_ROOT)/$*/place.def)
+$(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/stamps/place_picture.sum
+	$(call unfinish,$<,$@)
 	$(call stage_env,$*) STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
 	2>&1 | tee $(BUILD_ROOT)/$*/logs/picture.log
-$(BUILD_ROOT)/%/eco.png: $(BUILD_ROOT)/%/eco.def flow/common/picture.tcl
+	$(call finish,$<,$@)
+$(BUILD_ROOT)/%/stamps/eco_picture.sum: $(BUILD_ROOT)/%/eco.odb flow/common/picture.tcl $$(MACRO_LEFS_$$*) FORCE
+	$(call stamp,$(BUILD_ROOT)/$*/eco.png,$(BUILD_ROOT)/$*/eco.def)
+$(BUILD_ROOT)/%/eco.png: $(BUILD_ROOT)/%/stamps/eco_picture.sum
+	$(call unfinish,$<,$@)
 	$(call stage_env,$*) STAGE=eco QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
 	2>&1 | tee $(BUILD_ROOT)/$*/logs/picture_eco.log
+	$(call finish,$<,$@)
 
 # The top's floorplan needs the engine's views
 $(BUILD_ROOT)/cnr_top/stamps/floorplan.sum: $(ENGINE_VIEW_FILES)
