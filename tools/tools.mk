@@ -125,4 +125,20 @@ check-clock-tree-self-test:
 	$(call clock_tree_check,cnr_engine,CHECK_SELF_TEST=1 CHECK_OUT=$(CHECKS_DIR)/self_test/clock_tree/cnr_engine) \
 	2>&1 | tee $(CHECKS_DIR)/self_test/clock_tree/cnr_engine.log
 
+# Flat timing of the top with its engines
+# $(1) is the checker's arguments. The checker starts one timer session a
+# mode and corner with this command line. LPN-0068 says that the design was
+# linked without LEF, which the session does on purpose.
+flat_timing = python3 scripts/check_flat_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
+	--known-warning LPN-0068 $(1)
+
 .DEFAULT_GOAL :=
+
+# Hand-off view check in the router
+# $(1) is the step (block, chip, sdc or doctor), $(2) the folder of the views,
+# $(3) the folder for the step's output and log, $(4) extra environment and
+# $(5) the log's name. The block step writes the routed top's figures into
+# the check's own folder, where every other step reads them.
+view_check = mkdir -p $(3) && $(call stage_env,cnr_top) CHECK_STEP=$(1) CHECK_VIEWS=$(2) CHECK_OUT=$(3) \
+	CHECK_TABLES=$(VIEW_CHECK_DIR) CHECK_DB=$(BUILD_ROOT)/cnr_top/eco.odb $(4) \
+	laypnr -no_splash -threads $(THREADS) -exit scripts/check_views.tcl 2>&1 | tee $(3)/$(5).log
