@@ -254,9 +254,13 @@ check-top-metal:
 	done; \
 	exit $$status
 
-check-flat-timing: check-netlists
-	python3 scripts/check_flat_timing.py --top-netlist $(call latest,cnr_top).v --top-spef $(call latest,cnr_top).spef \
-	--block cnr_engine,$(call latest,cnr_engine).v,$(call latest,cnr_engine).spef --work $(CHECKS_DIR)
+# Flat timing from the layouts and parasitics of the sign-off runs
+FLAT_TOP_RUN ?= $(BUILD_ROOT)/signoff/cnr_top
+FLAT_ENGINE_RUN ?= $(BUILD_ROOT)/signoff/cnr_engine
+flat_runs = --top-run $(FLAT_TOP_RUN) --block cnr_engine=$(FLAT_ENGINE_RUN) --work $(CHECKS_DIR)
+
+check-flat-timing:
+	$(call flat_timing,$(flat_runs))
 
 # Run every check, and fail if any fails
 checks:
@@ -275,8 +279,7 @@ checks-self-test: check-netlist-cnr_engine
 	$(MAKE) --no-print-directory check-clock-tree-self-test
 	$(PYTHON_EXE) scripts/check_top_metal.py --self-test --level cnr_engine --work $(CHECKS_DIR) \
 	$(BUILD_ROOT)/cnr_engine/final.gds
-	python3 scripts/check_flat_timing.py --self-test --top cnr_engine --top-netlist $(call latest,cnr_engine).v \
-	--top-spef $(call latest,cnr_engine).spef --sdc constraints/cnr_engine.sdc --work $(CHECKS_DIR)
+	$(call flat_timing,--self-test $(flat_runs))
 
 # Every check that continuous integration runs
 .PHONY: ci

@@ -61,8 +61,11 @@ step early_top verdict PARTIAL signoff run signoff/cnr_top.toml --early build/cn
 step floorplan_engine python3 scripts/check_floorplan.py --level cnr_engine build/cnr_engine/eco.def
 step floorplan_top python3 scripts/check_floorplan.py build/cnr_top/eco.def
 step floorplan_self_test python3 scripts/check_floorplan.py --self-test build/cnr_top/eco.def
-step checks make checks
-step checks_self_test make checks-self-test
+step parasitics_engine verdict PARTIAL signoff run signoff/cnr_engine.toml --only parasitics --out build/signoff/cnr_engine.parasitics
+step parasitics_top verdict PARTIAL signoff run signoff/cnr_top.toml --only parasitics --out build/signoff/cnr_top.parasitics
+flat_runs="FLAT_TOP_RUN=build/signoff/cnr_top.parasitics FLAT_ENGINE_RUN=build/signoff/cnr_engine.parasitics"
+step checks make checks $flat_runs
+step checks_self_test make checks-self-test $flat_runs
 step scan_engine make LEVEL=cnr_engine scan-sim
 step scan_top make LEVEL=cnr_top scan-sim
 
