@@ -309,5 +309,6 @@ signoff:
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
 
+include flow/handoff.mk
 .PHONY: FORCE
 FORCE:
