@@ -1,0 +1,7 @@
+# The top's DRC with the kit's extra rules, run outside CI:
+# signoff run signoff/cnr_top_drc.toml --only drc --out build/signoff/cnr_top_drc
+include = "signoff/cnr_top.base.toml"
+name = "cnr_top"
+
+[decks]
+extra_rules = true
