@@ -582,7 +582,7 @@ engine's Metal5 straps. The top is given 2.0% (24 mV of 1.2 V), from the
 TopMetal1 pins on the north edge to its own cells and to the engines'
 straps, and an engine 1.0% (12 mV), from its straps to its cells. The top
 gets the larger share because its grid carries the current of the whole
-block over the 2.07 mm from the north edge to the south edge, while an
+block over the 1.98 mm from the north edge to the south edge, while an
 engine is fed over its whole area from TopMetal1 above. The drops themselves
 are known only from the analysis of the routed levels.
 
