@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=rate",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,9 @@ Sample stream
 A beat with ``s_axis_tuser = 0`` is a sample. Samples are numbered from 0 after
 reset. Output block ``b`` carries the corrected samples ``768 b`` to
 ``768 b + 767`` in order, and ``m_axis_tlast`` is high on the last of them.
+While ``m_axis_tvalid`` is low, ``m_axis_tlast`` keeps the value of the last
+beat presented, so it stays high from the last sample of a block until the
+next beat. Reset clears it to 0 with the other registers.
 
 Configuration packets
 ---------------------

@@ -433,3 +433,18 @@ def run_stream(events, processor=None):
         for tlast_out, word in processor.beat(tuser, tlast, tdata):
             outputs.append(("sample", tlast_out, word))
     return outputs
+
+
+# Output port between beats
+
+def idle_tlast(outputs):
+    """Return the level of m_axis_tlast while m_axis_tvalid is low.
+
+    Entry 0 is the level after reset and entry i + 1 the level after outputs[i].
+    The port keeps the tlast of the last beat that it presented, and a reset
+    clears it to 0.
+    """
+    levels = [0]
+    for entry in outputs:
+        levels.append(0 if entry[0] == "reset" else entry[1])
+    return levels

@@ -304,6 +304,19 @@ class StreamTest(unittest.TestCase):
         self.assertEqual(processor.samples[1], model.dechirp(second, 0x4000))
         report("DECHIRP_OFFSET: applies from the next sample on")
 
+    def test_tlast_between_beats(self):
+        generator = random.Random(34)
+        values = random_samples(generator, 2 * model.HOP + 10)
+        beats = model.register_packet(model.ROTATOR_ENABLE, 0) + sample_tuples(values)
+        outputs = model.run_stream(stream_events(beats) + [("reset",)] + stream_events(sample_tuples(values[:10])))
+        levels = model.idle_tlast(outputs)
+        self.assertEqual(len(levels), 2 * model.HOP + 2)
+        self.assertEqual(levels[0], 0)
+        self.assertEqual(levels[model.HOP - 1:model.HOP + 2], [0, 1, 0])
+        self.assertEqual(levels[2 * model.HOP], 1)
+        self.assertEqual(levels[-1], 0)
+        report("m_axis_tlast between beats: 0 after reset, high from a block's last beat to the next beat")
+
 
 class ParserTest(unittest.TestCase):
     def setUp(self):

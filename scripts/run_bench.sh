@@ -18,6 +18,7 @@ runs=(
   "+test=reset_min +verilator+rand+reset+2"
   "+test=rate"
   "+test=reset_sweep"
+  "+test=reset_phase"
 )
 
 # Take the build command from the environment

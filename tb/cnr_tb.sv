@@ -46,6 +46,11 @@ module cnr_tb;
   localparam int SWEEP_PASS2_FIRST = 1500;
   localparam int SWEEP_PASS2_STEPS = 8;
 
+  // phase reset run settings, in cycles from the start of stream 1
+  localparam int PHASE_CUT_FIRST = 1500;
+  localparam int PHASE_CUT_STEP = 12;
+  localparam int PHASE_CUTS = 2;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -125,6 +130,10 @@ module cnr_tb;
   longint rate_start = 0;
   logic rate_active = 1'b0;
   longint offer_until = 0;
+  logic held_tlast = 1'b0;
+  logic held_tlast_known = 1'b0;
+  int idle_tlast_checks = 0;
+  int idle_tlast_high = 0;
 
   // previous edge, for the handshake rules
   logic previous_valid = 1'b0;
@@ -356,6 +365,21 @@ module cnr_tb;
         if (s_axis_tready != settled_s_ready) fail("s_axis_tready changed between clock edges");
         if (m_axis_tvalid != settled_m_valid) fail("m_axis_tvalid changed between clock edges");
         if (m_beat != settled_m_beat) fail("m_axis_tdata or tlast changed between clock edges");
+      end
+
+      // tlast held between beats, 0 after reset
+      if (!reset_history[4]) begin
+        if (m_axis_tlast) fail("m_axis_tlast high after reset");
+        held_tlast = 1'b0;
+        held_tlast_known = 1'b1;
+      end else if (m_axis_tvalid) begin
+        held_tlast = m_axis_tlast;
+      end else if (held_tlast_known) begin
+        idle_tlast_checks++;
+        if (held_tlast) idle_tlast_high++;
+        if (m_axis_tlast != held_tlast) begin
+          fail($sformatf("m_axis_tlast %0d with tvalid low, the last beat presented had %0d", m_axis_tlast, held_tlast));
+        end
       end
 
       // output held while stalled
@@ -702,6 +726,39 @@ module cnr_tb;
     finish_run();
   endtask
 
+  // One-cycle resets in pass 2 of stream 1, each followed by the whole
+  // stream. The cuts fall while the engines wait for their phase words, so
+  // a request that a reset leaves open would misplace the next rows' phases.
+  task automatic run_reset_phase();
+    int stream_start;
+    int next;
+    int offset;
+
+    if (stream_count != 2 || expected_stream_length[1] < 2 * BLOCK) begin
+      fail("phase reset run needs two streams, the second of 2 blocks or more");
+      return;
+    end
+
+    // load the table and let stream 0 drain
+    pulse_reset(1, RESET_LENGTH, 0, 0);
+    play_stream(0, 0, next);
+    while (!stream_done) idle_cycle();
+    stream_start = next + 1;
+
+    for (int cut = 0; cut < PHASE_CUTS; cut++) begin
+      offset = PHASE_CUT_FIRST + cut * PHASE_CUT_STEP;
+      pulse_reset(1, 1, 0, 1);
+      play_stream(stream_start, cycle + longint'(offset), next);
+      $display("[%s] stream 1 cut %0d cycles in, during pass 2", test_name, offset);
+
+      // play stream 1 whole and check it
+      pulse_reset(1, 1, 0, 1);
+      play_stream(stream_start, 0, next);
+      while (!stream_done) idle_cycle();
+    end
+    finish_run();
+  endtask
+
   task automatic run_rate();
     int next;
 
@@ -746,7 +803,7 @@ module cnr_tb;
       "table", "rate": case_name = "table";
       "config": case_name = "config";
       "reset": case_name = "reset";
-      "reset_sweep": case_name = "sweep";
+      "reset_sweep", "reset_phase": case_name = "sweep";
       default: begin
         abort($sformatf("unknown test '%s'", test_name));
       end
@@ -772,12 +829,15 @@ module cnr_tb;
       "reset": run_case(1);
       "reset_min": run_reset_min();
       "reset_sweep": run_reset_sweep();
+      "reset_phase": run_reset_phase();
       "rate": run_rate();
       default: ;
     endcase
 
     $display("[%s] %0d input beats taken, %0d outputs checked, %0d resets", test_name, beats_taken,
              outputs_checked, resets_issued - 1);
+    $display("[%s] m_axis_tlast checked in %0d cycles with tvalid low, %0d of them high", test_name,
+             idle_tlast_checks, idle_tlast_high);
     if (errors == 0 && outputs_checked > 0) begin
       $display("BENCH PASS");
     end else begin
