@@ -286,16 +286,17 @@ checks-self-test: check-netlist-cnr_engine
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of every level from RTL to GDS, then the project's own checks
+# Sign-off of every level from RTL to GDS, then the project's own checks and
+# the hand-off views (SIGNOFF_FLAGS=--record records the figures)
 # Each step runs even when one before it fails, and the target fails if any
 # step does. Only SIGNOFF PASS at both levels and passing checks sign off.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine gds views || status=1; \
-	signoff run signoff/cnr_engine.toml || status=1; \
+	signoff run signoff/cnr_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top gds || status=1; \
-	signoff run signoff/cnr_top.toml || status=1; \
+	signoff run signoff/cnr_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
@@ -304,6 +305,7 @@ signoff:
 	python3 scripts/flow_gate.py || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
+	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 
 clean:
