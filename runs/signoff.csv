@@ -20,10 +20,10 @@ cnr_top,core_area_um2,5.42982e+06
 cnr_top,die_area_um2,5.49341e+06
 cnr_top,excepted_endpoints,0
 cnr_top,exceptions,1
-cnr_top,hold_slack_ns,0.042799
+cnr_top,hold_slack_ns,0.042851
 cnr_top,period_ns,7.69
 cnr_top,power_mw,116.378
-cnr_top,setup_slack_ns,1.16094
+cnr_top,setup_slack_ns,1.15998
 cnr_top,synth_cells,13120
 cnr_top,timed_endpoints,14430
 cnr_top,wire_length_um,1.85056e+06
