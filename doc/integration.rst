@@ -10,11 +10,15 @@ to the range FFT from its east edge, on one 130 MHz clock. The top level
 Baryte-CNR interface, and the sizes are derived in Baryte-CNR specification,
 Sizes and margins.
 
-The engine is signed off (run T4). The top is not yet signed off, because in
-its last sign-off run (T6) the antenna check found one net over the limit.
-Every figure below names the run it comes from, as listed in the runs table
-of Runs. A figure comes from the sign-off command's reports of that run
-unless the text gives it as the layout flow's.
+Both levels are signed off: run T9 gave SIGNOFF PASS at the engine and the
+top from a clean checkout, and run T10 passed the release bars at both. Every
+figure below names the run it comes from, as listed in the runs table of
+Runs. A figure comes from the sign-off command's reports of that run unless
+the text gives it as the layout flow's. The figures of runs T4 and T6 were
+measured again in run T9 on the final layout, which differs from T6's only
+in the layer jumps of the antenna repair, and they moved by at most 8 ps of
+slack and by less than 0.01% elsewhere. The top's setup slack there is
++1.160 ns.
 
 Outline and keep-out
 --------------------
@@ -368,8 +372,9 @@ A reset in traffic does the following:
 
 Neither stream transfers while the block is in reset, so the neighbours may
 stay out of reset. The testbench runs ``reset``, ``reset_min`` (one-cycle
-resets from a random state) and ``reset_sweep`` (one-cycle resets across the
-cycles of a transfer) pass in the sign-off of run T6.
+resets from a random state), ``reset_sweep`` (one-cycle resets across the
+cycles of a transfer) and ``reset_phase`` (resets while pass 2 has phase
+requests open) pass in the sign-off of run T9.
 
 Test
 ----
@@ -442,8 +447,8 @@ Views and corners
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 routed layouts of both levels. ``make check-views`` times the routed top at
 each corner, reads the views into a trial chip and compares the two, and
-reads each mode's constraints on the hand-off netlist. Until the top passes
-sign-off, the views come from the best routed layout and are not signed off.
+reads each mode's constraints on the hand-off netlist. The views of release
+1.0 come from the layouts that runs T9 and T10 signed off.
 
 .. list-table:: Views
    :header-rows: 1

@@ -1,5 +1,5 @@
-Flat timing of run T6
-=====================
+Flat timing of runs T6 and T10
+==============================
 
 Sign-off times the top level against the engine's Liberty views, so it
 never sees a path inside an engine and never checks the views themselves.
@@ -19,23 +19,25 @@ engine folder without parasitics.
 The check reads ``layout/final.v`` and ``parasitics/CORNER.spef`` from the
 sign-off folders that ``FLAT_TOP_RUN`` and ``FLAT_ENGINE_RUN`` name
 (``build/signoff/cnr_top`` and ``build/signoff/cnr_engine`` by default).
-The figures below come from copies of both folders of sign-off run T6, so
-this run read the parasitics that sign-off extracted in run T6. The four
-sessions took about 15 s with 4 threads, and the check ended with
-``FLAT TIMING PASS``.
+The check was first run on copies of both folders of sign-off run T6, and
+then, after the antenna repair of run T7, on the folders of the release run
+T10 (``make check-flat-timing`` in the clean checkout of run T9, commit
+749bc99). The figures below are those of T10. The four sessions took 14 s
+with 8 threads, and the check ended with ``FLAT TIMING PASS``. The T6 run
+gave the same figures within 10 ps.
 
 Results
 -------
 
-.. table:: Worst slack in ns, flat against the top's sign-off (run T6)
+.. table:: Worst slack in ns, flat (T10) against the top's sign-off (T9)
 
    ======  ======  ===========  ===============  ==========  ==============
    Mode    Corner  Setup, flat  Setup, sign-off  Hold, flat  Hold, sign-off
    ======  ======  ===========  ===============  ==========  ==============
-   func    slow    +0.768       +1.161           +0.273      +0.305
+   func    slow    +0.768       +1.160           +0.273      +0.305
    func    fast    +2.754       +2.757           +0.054      +0.043
-   shift   slow    +18.555      +18.558          +0.273      +0.305
-   shift   fast    +21.556      +21.521          +0.054      +0.043
+   shift   slow    +18.548      +18.551          +0.273      +0.305
+   shift   fast    +21.551      +21.516          +0.054      +0.043
    ======  ======  ===========  ===============  ==========  ==============
 
 TNS is 0 for setup and hold in every session. The worst setup path lies
@@ -49,25 +51,29 @@ at sign-off. The worst hold path is the input port ``s_axis_tdata[35]`` to
    ============================  ======  ======  ===============================================================
    Class                         Setup   Hold    Worst setup path, then worst hold path
    ============================  ======  ======  ===============================================================
-   Top register to engine        +1.971  +0.203  ``u_scheduler.block[0]`` to ``engines[0].u_engine/job_start_port``,
+   Top register to engine        +1.970  +0.203  ``u_scheduler.block[0]`` to ``engines[0].u_engine/job_start_port``,
                                                  ``u_reset_pipeline.rst_n_second`` to ``engines[1].u_engine/rst_n_port``
    Engine register to top        +2.461  +0.138  ``engines[0].u_engine/u_sequencer.job_done`` to ``u_scheduler.blocks_past_pass2[2]``,
                                                  ``engines[1].u_engine/u_sequencer.load_element[7]`` to ``u_bank_switch.load_lane_registers[1].held_element[7]``
-   Memory to register            +1.156  +1.154  ``ring_banks[3]`` ``B_DOUT[15]`` to ``ring_banks[3].u_ring_bank.read_data[15]``,
+   Memory to register            +1.155  +1.155  ``ring_banks[3]`` ``B_DOUT[15]`` to ``ring_banks[3].u_ring_bank.read_data[15]``,
                                                  ``u_phase_ram`` ``A_DOUT[0]`` to ``u_phase_ram.read_data[0]``
-   Register to memory            +3.806  +0.259  ``u_bank_switch.ring_read_enable[1]`` to ``ring_banks[1]`` ``B_MEN``,
+   Register to memory            +3.807  +0.259  ``u_bank_switch.ring_read_enable[1]`` to ``ring_banks[1]`` ``B_MEN``,
                                                  ``u_phase_table.ram_data[0]`` to ``u_phase_ram`` ``A_DIN[0]``
    Input port to register        +1.578  +0.054  ``m_axis_tready`` to ``u_output_unit.fifo_count[2]``,
                                                  ``s_axis_tdata[35]`` to ``u_input_port.entries[1].held[35]``
-   Register to output port       +1.755  +0.159  ``u_bank_switch.store_lane_registers[2].held_data[25]`` to ``scan_out[11]``,
+   Register to output port       +1.755  +0.168  ``u_bank_switch.store_lane_registers[2].held_data[25]`` to ``scan_out[11]``,
                                                  ``u_phase_table.ram_data[46]`` to ``scan_out[9]``
    ============================  ======  ======  ===============================================================
 
-The memory read paths agree with sign-off (+1.171 ns there), as the
+The memory read paths agree with sign-off (+1.160 ns there), as the
 memories' clock pins sit on the same early branch in both sessions.
 
 The top's hold slack of +0.043 ns
 ---------------------------------
+
+This comparison was made on the parasitics of run T6 and was not repeated
+on T10. The top's sign-off hold slack is the same in T9 (+0.043 ns), and
+the flat worst hold is the same in T10 (+0.054 ns).
 
 At sign-off the top's hold slack at the fast corner is set by four scan
 inputs that run through one input buffer each into an engine's unregistered

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run below was made from a clean checkout at the commit named, with
-``make ci`` unless the record says otherwise. Slack is at the slow corner
+``make ci`` unless the record says otherwise. T7 and T8 were run in a
+working copy whose flow and constraint files equal that commit's. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
 placed at the level, without macros and filler.
@@ -21,10 +22,16 @@ placed at the level, without macros and filler.
    T4      d3a24db   cnr_engine   sign-off    +0.764    0         +0.059      n/a        0           798,376
    T5      113b207   cnr_top      sign-off    +1.161    0         +0.043      5          0           321,450
    T6      41069cf   cnr_top      sign-off    +1.161    0         +0.043      5          0           326,133
+   T7      a982241   cnr_top      routed      +1.128    0         +0.039      5          0           326,133
+   T8      d7c3eb0   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T9      2dd73c8   cnr_engine   sign-off    +0.764    0         +0.059      0          0           798,376
+   T9      2dd73c8   cnr_top      sign-off    +1.160    0         +0.043      5          0           326,133
+   T10     749bc99   cnr_engine   release     +0.764    0         +0.059      0          0           798,376
+   T10     749bc99   cnr_top      release     +1.160    0         +0.043      5          0           326,133
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
-Hold is at the fast corner. Routed figures are the flow's own (T3) or the
-sign-off command's (T4). Synthesis slack is the synthesis tool's estimate with wires by fan-out,
+Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
+sign-off command's (T4 and later). Synthesis slack is the synthesis tool's estimate with wires by fan-out,
 before any repair. Records of the runs that decided something:
 
 - T1: first synthesis and the engine count.
@@ -34,3 +41,8 @@ before any repair. Records of the runs that decided something:
   the wire estimates and the top's scan_en paths.
 - T4: sign-off of the engine.
 - T5 and T6: sign-off of the top level.
+- T7: the antenna diagnosis at the top and the repair on detailed wires.
+- T8: the top's DRC with the kit's extra rules.
+- T9: sign-off of both levels from a clean checkout.
+- T10: the release run of both levels.
+- Flat timing of runs T6 and T10.

@@ -48,6 +48,6 @@ The antenna check still finds the same net at the same ratio::
 The 30% margin did not change it. The flow's own antenna check after
 routing finds no violation on the same wires, and the kit's antenna deck,
 made stricter as the sign-off notes for IHP describe, finds no marker in the
-GDS of T6, so the checks read this net differently. That difference is not yet diagnosed; the net stands in
-``signoff/pending``. The static drop of both levels adds up to 0.66%,
+GDS of T6, so the checks read this net differently. The net stood in
+``signoff/pending`` until run T7 found the cause and repaired it. The static drop of both levels adds up to 0.66%,
 within the 3% per rail.
