@@ -50,5 +50,7 @@ jumps on two nets.
 The sign-off antenna check of the top then passes (``signoff run
 signoff/cnr_top.toml --only antenna`` at commit a982241), and the pending
 row was removed. The whole sign-off of both levels on these wires is run
-T8. The stricter antenna deck that found nothing in the T6 GDS was not run
-again on T7.
+T9. The kit's antenna deck, made stricter as the sign-off notes for IHP
+describe (a driver that only a higher metal joins is not counted), found no
+marker in the top's GDS of T6 and none in the final GDS of run T9 (22
+minutes).
