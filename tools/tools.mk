@@ -28,7 +28,7 @@ endef
 define equivalence
 	@rm -rf $(BUILD_ROOT)/$(1)/equiv
 	@mkdir -p $(BUILD_ROOT)/$(1)/equiv/in
-	gatesyn ref --top $(1) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))) \
+	gatesyn ref --top $(call level_top,$(1)) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))) \
 	$(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out \
 	--findings $(BUILD_ROOT)/$(1)/equiv/in/ref.findings -o $(BUILD_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
 	cp $(BUILD_ROOT)/$(1)/$(2)_functional.v $(BUILD_ROOT)/$(1)/equiv/in/net.v
@@ -36,8 +36,8 @@ define equivalence
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: $(1)" \
-		"verilog_design2_top: $(1)" \
+		"verilog_design1_top: $(call level_top,$(1))" \
+		"verilog_design2_top: $(call level_top,$(1))" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))))]" \
 		"mode: replace" \
 		"golden_x: dont_care" \
@@ -72,29 +72,31 @@ SIM_MODELS := $(CELL_MODELS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Specify blocks are off, because the SRAM models' hold checks fail at every
 # edge of a zero-delay RTL run.
 XCHECK_RTL ?= $(RTL_cnr_top)
+XCHECK_BENCH ?= tests/xcheck/cnr_xcheck_tb.sv
+XCHECK_DIR ?= $(BUILD_ROOT)/xcheck
 
 .PHONY: xcheck
 xcheck:
-	@mkdir -p $(BUILD_ROOT)/xcheck
+	@mkdir -p $(XCHECK_DIR)
 	poppy sim -nospecify --timescale 1ns/1ps --top cnr_xcheck_tb --seed 1 --build-threads 4 \
-	$(XCHECK_RTL) $(SIM_MODELS) tests/xcheck/cnr_xcheck_tb.sv \
-	2>&1 | tee $(BUILD_ROOT)/xcheck/xcheck.log
-	@grep -q '^XCHECK PASS' $(BUILD_ROOT)/xcheck/xcheck.log
+	$(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) \
+	2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # Scan shift through every chain of a level's last netlist
 # At the top the engines are instances of the engine's own netlist, so both
 # netlists are written. SCAN_NETLISTS may name other netlists to simulate.
-scan_levels = $(if $(filter cnr_top,$(1)),cnr_engine) $(1)
+scan_levels = $(if $(filter cnr_top,$(call level_top,$(1))),cnr_engine) $(1)
 scan_netlist = $(BUILD_ROOT)/$(1)/$(call last_stage,$(1)).v
 SCAN_NETLISTS ?= $(foreach level,$(call scan_levels,$(LEVEL)),$(call scan_netlist,$(level)))
-SCAN_DIR = $(BUILD_ROOT)/$(LEVEL)/scan
+SCAN_DIR ?= $(BUILD_ROOT)/$(LEVEL)/scan
 
 .PHONY: scan-sim
 scan-sim: $$(foreach level,$$(call scan_levels,$(LEVEL)),$(BUILD_ROOT)/$$(level)/$$(call last_stage,$$(level)).odb)
-	$(if $(filter cnr_top,$(LEVEL)),$(call layout,cnr_engine,flow/common/netlist.tcl,STAGE=$(call last_stage,cnr_engine)))
+	$(if $(filter cnr_top,$(call level_top,$(LEVEL))),$(call layout,cnr_engine,flow/common/netlist.tcl,STAGE=$(call last_stage,cnr_engine)))
 	$(call layout,$(LEVEL),flow/common/netlist.tcl,STAGE=$(call last_stage,$(LEVEL)))
 	@mkdir -p $(SCAN_DIR)
-	python3 tests/scan/scan_chains.py --top $(LEVEL) $(addprefix --cells ,$(CELL_MODELS)) \
+	python3 tests/scan/scan_chains.py --top $(call level_top,$(LEVEL)) $(addprefix --cells ,$(CELL_MODELS)) \
 	--args $(SCAN_DIR)/chains.args --report $(SCAN_DIR)/chains.rpt $(SCAN_NETLISTS)
 	poppy sim -nospecify --timescale 1ns/1ps --top cnr_scan_tb --seed 1 --build-threads 4 \
 	-f $(SCAN_DIR)/chains.args $(SCAN_NETLISTS) $(SIM_MODELS) tests/scan/cnr_scan_tb.sv \
@@ -117,7 +119,7 @@ check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
 	@status=0; \
 	$(call clock_tree_check,cnr_engine) 2>&1 | tee $(CHECKS_DIR)/clock_tree/cnr_engine.log || status=1; \
-	$(call clock_tree_check,cnr_top) 2>&1 | tee $(CHECKS_DIR)/clock_tree/cnr_top.log || status=1; \
+	$(call clock_tree_check,$(CHECKED_TOP)) 2>&1 | tee $(CHECKS_DIR)/clock_tree/$(CHECKED_TOP).log || status=1; \
 	exit $$status
 
 check-clock-tree-self-test:
@@ -139,6 +141,6 @@ flat_timing = python3 scripts/check_flat_timing.py --timer "laypnr -no_splash -t
 # $(3) the folder for the step's output and log, $(4) extra environment and
 # $(5) the log's name. The block step writes the routed top's figures into
 # the check's own folder, where every other step reads them.
-view_check = mkdir -p $(3) && $(call stage_env,cnr_top) CHECK_STEP=$(1) CHECK_VIEWS=$(2) CHECK_OUT=$(3) \
-	CHECK_TABLES=$(VIEW_CHECK_DIR) CHECK_DB=$(BUILD_ROOT)/cnr_top/eco.odb $(4) \
+view_check = mkdir -p $(3) && $(call stage_env,$(call build_of,cnr_top)) CHECK_STEP=$(1) CHECK_VIEWS=$(2) CHECK_OUT=$(3) \
+	CHECK_TABLES=$(VIEW_CHECK_DIR) CHECK_DB=$(BUILD_ROOT)/$(call build_of,cnr_top)/eco.odb $(4) \
 	laypnr -no_splash -threads $(THREADS) -exit scripts/check_views.tcl 2>&1 | tee $(3)/$(5).log
