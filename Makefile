@@ -42,7 +42,11 @@ MACRO_LIBS_FAST_cnr_top := $(SRAM_LIBS_FAST) $(ENGINE_VIEWS)/cnr_engine_fast.lib
 MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE_VIEW_FILES)
 
 # Environment of every stage
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(1).sdc THREADS=$(THREADS) \
+# A build that reuses another level's module and constraints, as the ECO of
+# release 1.1 does with the top's, names that level in TOP_<build>.
+level_top = $(or $(TOP_$(1)),$(1))
+stage_env = LEVEL=$(call level_top,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(call level_top,$(1)).sdc \
+	THREADS=$(THREADS) \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
 	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP_$(1))"
 
@@ -67,9 +71,9 @@ define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(2) > $@.new
 	@if ! cmp -s $@.new $@; then \
-		mv $@.new $@; echo "Inputs of $(basename $(@F)) of $* changed"; \
+		mv $@.new $@; echo "Inputs of $(basename $(@F)) of $(notdir $(patsubst %/,%,$(dir $(@D)))) changed"; \
 	elif ! { $(foreach output,$(1),sha256sum --check --status $(@D)/$(notdir $(output)).done 2>/dev/null &&) true; }; then \
-		mv $@.new $@; echo "Outputs of $(basename $(@F)) of $* are not those of a finished run"; \
+		mv $@.new $@; echo "Outputs of $(basename $(@F)) of $(notdir $(patsubst %/,%,$(dir $(@D)))) are not those of a finished run"; \
 	else \
 		rm $@.new; \
 	fi
@@ -88,7 +92,8 @@ VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/commo
 LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/figures.tcl \
 	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/antenna_repair.tcl \
 	flow/common/wire_rc.tcl
-COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/common/*.tcl))
+ECO_SCRIPTS := flow/common/functional_eco.tcl
+COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 
@@ -154,7 +159,7 @@ $(BUILD_ROOT)/%/stamps/gds.sum: $(BUILD_ROOT)/%/eco.odb flow/common/gds.py $$(MA
 $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/stamps/gds.sum
 	$(call unfinish,$<,$@)
 	@mkdir -p $(BUILD_ROOT)/$*/logs
-	klayout -zz -r flow/common/gds.py -rd design=$* -rd tech_file=$(KLAYOUT_TECH) \
+	klayout -zz -r flow/common/gds.py -rd design=$(call level_top,$*) -rd tech_file=$(KLAYOUT_TECH) \
 		-rd def_file=$(BUILD_ROOT)/$*/eco.def -rd output_file=$@ \
 		-rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$*)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS_$*)" \
 		2>&1 | tee $(BUILD_ROOT)/$*/logs/gds.log
@@ -237,6 +242,8 @@ latest_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(BUILD
 latest = $(BUILD_ROOT)/$(1)/$(call latest_stage,$(1))
 CHECKS_DIR := $(BUILD_ROOT)/checks
 PYTHON_EXE ?= python3
+# The top that the checks read, cnr_top_eco for release 1.1
+CHECKED_TOP ?= cnr_top
 CHECKS := check-regfile-gates check-regfile-loop check-clock-tree check-top-metal check-flat-timing
 
 .PHONY: checks checks-self-test $(CHECKS)
@@ -249,9 +256,8 @@ check-regfile-loop: check-netlist-cnr_engine
 
 check-top-metal:
 	@status=0; \
-	for level in $(LEVELS); do \
-		$(PYTHON_EXE) scripts/check_top_metal.py --level $$level $(BUILD_ROOT)/$$level/final.gds || status=1; \
-	done; \
+	$(PYTHON_EXE) scripts/check_top_metal.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/final.gds || status=1; \
+	$(PYTHON_EXE) scripts/check_top_metal.py --level cnr_top $(BUILD_ROOT)/$(CHECKED_TOP)/final.gds || status=1; \
 	exit $$status
 
 # Flat timing from the layouts and parasitics of the sign-off runs
@@ -286,10 +292,13 @@ checks-self-test: check-netlist-cnr_engine
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of every level from RTL to GDS, then the project's own checks and
-# the hand-off views (SIGNOFF_FLAGS=--record records the figures)
+# Sign-off of both levels of release 1.0 from RTL to GDS and of the ECO of
+# release 1.1, then the project's own checks on the ECO's layout and the
+# hand-off views of release 1.1 (SIGNOFF_FLAGS=--record records the figures)
 # Each step runs even when one before it fails, and the target fails if any
-# step does. Only SIGNOFF PASS at both levels and passing checks sign off.
+# step does. Only SIGNOFF PASS at every level and passing checks sign off.
+ECO_CHECKS := CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
+
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -297,20 +306,28 @@ signoff:
 	signoff run signoff/cnr_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top gds || status=1; \
 	signoff run signoff/cnr_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) gds equiv || status=1; \
+	signoff run signoff/cnr_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-model || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	python3 scripts/flow_gate.py || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) scan-sim || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	python3 scripts/flow_gate.py --levels cnr_engine cnr_top $(ECO_BUILD) || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD_ROOT)/$(ECO_BUILD)/eco.def || status=1; \
 	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) $(ECO_BUILD))
 
+include flow/eco.mk
 include flow/handoff.mk
 .PHONY: FORCE
 FORCE:

@@ -2,9 +2,13 @@
 
 # The views are written from the routed databases of both levels into
 # $(BUILD_ROOT)/handoff, one stage a view with the Makefile's content stamps.
+# The top's views are those of release 1.1, from the ECO's database.
+# HANDOFF_BUILD_cnr_top=cnr_top gives those of release 1.0.
 # Every stamp's name starts with handoff_, so that no stage rule of the
 # Makefile takes it, and each stage is named by its first output.
 HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_BUILD_cnr_top ?= $(ECO_BUILD)
+build_of = $(or $(HANDOFF_BUILD_$(1)),$(1))
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
@@ -15,29 +19,30 @@ HANDOFF_STAGES := $(HANDOFF)/cnr_top.gds $(HANDOFF)/cnr_top.lef $(HANDOFF_CORNER
 handoff: $(HANDOFF_STAGES)
 
 # GDS, as the GDS stage merged it
-$(HANDOFF_STAMPS)/handoff_%_gds.sum: $(BUILD_ROOT)/%/final.gds FORCE
+$(HANDOFF_STAMPS)/handoff_%_gds.sum: $(BUILD_ROOT)/$$(call build_of,$$*)/final.gds FORCE
 	$(call stamp,$(HANDOFF)/$*.gds)
 $(HANDOFF)/%.gds: $(HANDOFF_STAMPS)/handoff_%_gds.sum
 	$(call unfinish,$<,$@)
-	cp $(BUILD_ROOT)/$*/final.gds $@
+	cp $(BUILD_ROOT)/$(call build_of,$*)/final.gds $@
 	$(call finish,$<,$@)
 
 # Abstract with the keep-out left free
-$(HANDOFF_STAMPS)/handoff_%_abstract.sum: $(BUILD_ROOT)/%/eco.odb flow/%/abstract.tcl $$(MACRO_FILES_$$*) FORCE
+$(HANDOFF_STAMPS)/handoff_%_abstract.sum: $(BUILD_ROOT)/$$(call build_of,$$*)/eco.odb flow/%/abstract.tcl \
+	$$(MACRO_FILES_$$*) FORCE
 	$(call stamp,$(HANDOFF)/$*.lef)
 $(HANDOFF)/%.lef: $(HANDOFF_STAMPS)/handoff_%_abstract.sum
 	$(call unfinish,$<,$@)
-	$(call layout,$*,flow/$*/abstract.tcl,HANDOFF_DIR=$(HANDOFF),_handoff)
+	$(call layout,$(call build_of,$*),flow/$*/abstract.tcl,HANDOFF_DIR=$(HANDOFF),_handoff)
 	$(call finish,$<,$@)
 
 # Netlist and parasitics of each level at both corners
 handoff_parasitics = $(HANDOFF)/$(1)_slow.spef $(HANDOFF)/$(1)_fast.spef $(HANDOFF)/work/$(1)_netlist.v
-$(HANDOFF_STAMPS)/handoff_%_parasitics.sum: $(BUILD_ROOT)/%/eco.odb flow/common/handoff_parasitics.tcl \
+$(HANDOFF_STAMPS)/handoff_%_parasitics.sum: $(BUILD_ROOT)/$$(call build_of,$$*)/eco.odb flow/common/handoff_parasitics.tcl \
 	$$(MACRO_FILES_$$*) FORCE
 	$(call stamp,$(call handoff_parasitics,$*))
 $(HANDOFF)/%_slow.spef: $(HANDOFF_STAMPS)/handoff_%_parasitics.sum
 	$(call unfinish,$<,$(call handoff_parasitics,$*))
-	$(call layout,$*,flow/common/handoff_parasitics.tcl,HANDOFF_DIR=$(HANDOFF),_handoff)
+	$(call layout,$(call build_of,$*),flow/common/handoff_parasitics.tcl,HANDOFF_DIR=$(HANDOFF),_handoff)
 	$(call finish,$<,$(call handoff_parasitics,$*))
 
 # Hierarchical netlist, the engine's module first
@@ -50,21 +55,21 @@ $(HANDOFF)/%.v: $(HANDOFF_STAMPS)/handoff_%_netlist.sum
 	$(call finish,$<,$@)
 
 # Liberty of the top at one corner, from that corner's parasitics alone
-$(HANDOFF_STAMPS)/handoff_timing_%.sum: $(BUILD_ROOT)/cnr_top/eco.odb $(HANDOFF)/cnr_top_slow.spef \
+$(HANDOFF_STAMPS)/handoff_timing_%.sum: $(BUILD_ROOT)/$(call build_of,cnr_top)/eco.odb $(HANDOFF)/cnr_top_slow.spef \
 	flow/common/handoff_timing.tcl constraints/cnr_top.sdc $(MACRO_FILES_cnr_top) FORCE
 	$(call stamp,$(HANDOFF)/cnr_top_$*.lib,$(HANDOFF)/cnr_top_$*.spef)
 $(HANDOFF)/cnr_top_%.lib: $(HANDOFF_STAMPS)/handoff_timing_%.sum
 	$(call unfinish,$<,$@)
-	$(call layout,cnr_top,flow/common/handoff_timing.tcl,CORNERS=$* HANDOFF_DIR=$(HANDOFF),_handoff_$*)
+	$(call layout,$(call build_of,cnr_top),flow/common/handoff_timing.tcl,CORNERS=$* HANDOFF_DIR=$(HANDOFF),_handoff_$*)
 	$(call finish,$<,$@)
 
 # Constraints of one mode, resolved on the routed top
-$(HANDOFF_STAMPS)/handoff_sdc_%.sum: $(BUILD_ROOT)/cnr_top/eco.odb $(HANDOFF)/cnr_top_slow.spef \
+$(HANDOFF_STAMPS)/handoff_sdc_%.sum: $(BUILD_ROOT)/$(call build_of,cnr_top)/eco.odb $(HANDOFF)/cnr_top_slow.spef \
 	flow/common/handoff_sdc.tcl constraints/cnr_top.sdc $(MACRO_FILES_cnr_top) FORCE
 	$(call stamp,$(HANDOFF)/cnr_top_$*.sdc,$(HANDOFF)/cnr_top_fast.spef)
 $(HANDOFF)/cnr_top_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.sum
 	$(call unfinish,$<,$@)
-	$(call layout,cnr_top,flow/common/handoff_sdc.tcl,CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* HANDOFF_DIR=$(HANDOFF),_handoff_$*)
+	$(call layout,$(call build_of,cnr_top),flow/common/handoff_sdc.tcl,CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* HANDOFF_DIR=$(HANDOFF),_handoff_$*)
 	$(call finish,$<,$@)
 
 # Check of the views

@@ -47,9 +47,9 @@ def number(figures, name, path):
         raise ValueError(f"{path}: {name} is '{figures[name]}', not a number")
 
 
-def check(root, stage, pending):
+def check(root, stage, pending, levels=LEVELS):
     misses = 0
-    for level in LEVELS:
+    for level in levels:
         path = os.path.join(root, "build", level, "reports", f"{stage}_figures.rpt")
         try:
             figures = read_figures(path)
@@ -94,6 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".")
     parser.add_argument("--stage", default="eco")
+    parser.add_argument("--levels", nargs="+", default=LEVELS, help="build folders of the levels")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
 
@@ -107,7 +108,7 @@ def main():
         return 0
 
     pending = read_pending(os.path.join(arguments.root, "signoff", "pending"))
-    misses = check(arguments.root, arguments.stage, pending)
+    misses = check(arguments.root, arguments.stage, pending, arguments.levels)
     print(f"flow_gate: {'PASS' if misses == 0 else 'FAIL'}, {misses} unlisted misses")
     return 1 if misses else 0
 

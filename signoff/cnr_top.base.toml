@@ -1,10 +1,4 @@
 include = "signoff/cnr_top.limits.toml"
-design = "design.json"
-
-[files]
-synth = "build/cnr_top/synth.v"
-def = "build/cnr_top/eco.def"
-gds = "build/cnr_top/final.gds"
 
 [[mode]]
 name = "func"
