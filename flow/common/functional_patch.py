@@ -394,8 +394,12 @@ def main():
         net = synth.resolve(net)
         if net in created:
             return created[net]
+        # A net that stayed constant over every pattern may only be a decode
+        # too rare for them, so it is never taken for a constant net.
         if net in ("1'b0", "1'b1"):
             matches = by_value.get(0 if net == "1'b0" else mask, [])
+        elif synth_value(net) in (0, mask) and net not in synth.leaf_of:
+            matches = []
         else:
             matches = by_value.get(synth_value(net), [])
         if matches:
