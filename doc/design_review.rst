@@ -6,8 +6,10 @@ through it: area and pins against the floorplan, timing budgets across the
 level boundary and the corners, the clock and supply plans, and the design's
 own hazards. Every fault below was shown with a failing case, and the plan
 was fixed before the RTL was written. Rows 18 to 21 come from a second review of
-the plan, whose cases were checked against the design as built. If you change the architecture, review it the same way and add the
-result here.
+the plan, whose cases were checked against the design as built. Row 22
+is the change of release 1.1, made after release 1.0 had been handed to
+chip integration. If you change the architecture, review it the same way and
+add the result here.
 
 Severity is serious when the case breaks the function, a target or the
 floorplan, and minor when the fix is local and obvious once the case is seen.
@@ -215,3 +217,20 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - Testbench run ``rate``, which fails when its fixed-rate source queues
        more than the 1,473 samples that the interface asks the decimator to
        buffer (709 measured), and run ``stall``
+   * - 22
+     - A chip that sends samples after reset and before it loads the phase
+       table gets every block rotated by the table SRAM's power-up contents,
+       because ``ROTATOR_ENABLE`` reset to 1 in release 1.0 and reset does
+       not clear the table. The range FFT sees wrong samples with nothing to
+       mark them, and a four-state simulation shows them unknown.
+     - Serious
+     - Fixed in release 1.1. ``ROTATOR_ENABLE`` resets to 0, so the block
+       rotates by 0 until the chip loads the table and writes the bit
+       (Baryte-CNR interface, Registers). The top of release 1.1 is an ECO
+       on the routed top of release 1.0 (Baryte-CNR specification,
+       Releases).
+     - Testbench run ``power_up`` (samples after reset with no table load
+       and no register write, checked against the model with the rotator
+       off, from a random start), the four-state check of block 0 before any
+       table load, the model's reset test, and the register write after
+       the table load in every case that needs the rotator

@@ -348,6 +348,25 @@ Range FFT
 
 The ``rate`` run fails if its queue exceeds 1,473 samples.
 
+Start-up
+--------
+
+After power-up and reset the block rotates every bin by 0, so the range FFT
+receives the stream without the nonlinearity correction but with no sample
+that depends on the SRAMs' power-up contents. To start the corrected stream:
+
+1. Load the phase table (a table load of 512 data beats).
+2. Write ``ROTATOR_ENABLE`` = 1.
+
+The first block whose last sample follows the register write is corrected,
+as Baryte-CNR interface, Holds gives it. The table load and the write may be
+sent while samples flow.
+
+Release 1.0 reset ``ROTATOR_ENABLE`` to 1, so a chip that sent samples before
+loading the table received every block rotated by the table's power-up
+contents. If your chip used release 1.0 and relied on that reset value, add
+the register write to its start-up sequence.
+
 Reset
 -----
 
@@ -364,8 +383,9 @@ A reset in traffic does the following:
 - An output block in progress is cut short without ``m_axis_tlast``, so the
   range FFT must drop the partial frame when it sees the block's reset.
 - The registers return to their reset values (``DECHIRP_OFFSET`` = 0,
-  ``ROTATOR_ENABLE`` = 1), so you must write them again if you use other
-  values. The phase table keeps its contents.
+  ``ROTATOR_ENABLE`` = 0), so you must write them again if you use other
+  values. The phase table keeps its contents. In release 1.0
+  ``ROTATOR_ENABLE`` reset to 1.
 - A held configuration header, the beat behind it, and configuration beats
   taken in the two cycles before the streams stop take no effect. Send such
   a packet again after the reset.
@@ -448,7 +468,12 @@ Views and corners
 routed layouts of both levels. ``make check-views`` times the routed top at
 each corner, reads the views into a trial chip and compares the two, and
 reads each mode's constraints on the hand-off netlist. The views of release
-1.0 come from the layouts that runs T9 and T10 signed off.
+1.1 come from the ECO's layout of the top and from the engine's layout of
+release 1.0, which the ECO does not touch. Release 1.1 keeps the outline,
+pins, pin order and supplies of release 1.0, so the LEF abstract and the
+chip's floorplan stay as they were, while the GDS, the netlist, the top's
+SPEF and its Liberty change. ``make handoff HANDOFF_BUILD_cnr_top=cnr_top``
+builds the views of release 1.0.
 
 .. list-table:: Views
    :header-rows: 1

@@ -85,8 +85,15 @@ short leaves every phase that it carried written.
    Address  Name                Bits   Reset    Effect
    =======  ==================  =====  =======  ====================================================
    0x00     DECHIRP_OFFSET      15:0   0        Added to the phase fraction of every sample, from the next sample on
-   0x01     ROTATOR_ENABLE      0      1        1 rotates the bins by the table; 0 rotates by 0
+   0x01     ROTATOR_ENABLE      0      0        1 rotates the bins by the table; 0 rotates by 0
    =======  ==================  =====  =======  ====================================================
+
+``ROTATOR_ENABLE`` resets to 0 from release 1.1. Release 1.0 reset it to 1,
+and because reset does not clear the phase table, a stream that started
+before the table was loaded had every block rotated by whatever the table's
+SRAM held at power-up. From release 1.1 the block rotates every bin by 0
+after reset. Load the table first, then write ``ROTATOR_ENABLE`` = 1, and the
+first block whose last sample follows that write is corrected (see Holds).
 
 Holds
    A table load and a write to ``ROTATOR_ENABLE`` take effect from the first

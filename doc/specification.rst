@@ -628,3 +628,28 @@ whose layout is built from it at both levels and whose engine passes
 sign-off. The outline is fixed from then on as the Outline section gives
 it. A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded in the runs table with that reason.
+
+Releases
+--------
+
+.. table:: Releases
+
+   =======  =====================================================  ====================================
+   Release  Change                                                 How it was made
+   =======  =====================================================  ====================================
+   1.0      First release                                          Both levels from RTL to GDS
+   1.1      ``ROTATOR_ENABLE`` resets to 0 (it reset to 1 in 1.0)  ECO on the routed top of release 1.0
+   =======  =====================================================  ====================================
+
+In release 1.0 a stream that started before the phase table was loaded was
+rotated by the table's power-up contents, and the range FFT had no way to
+tell. Release 1.1 rotates by 0 until the chip writes ``ROTATOR_ENABLE`` = 1,
+which it does after loading the table. Nothing else in the function changes.
+
+The checkout keeps the RTL, testbench and cases of release 1.0, which still
+build the layout of release 1.0 at both levels. The change of release 1.1 is
+the patch in ``eco/``, which the build applies to a copy of the RTL, model,
+testbench and cases. The engine is not touched. The top of release 1.1 is
+the routed top of release 1.0 with the changed register's new logic placed
+in free sites beside it and its nets routed again, as the runs table
+records.
