@@ -297,7 +297,8 @@ ci:
 # hand-off views of release 1.1 (SIGNOFF_FLAGS=--record records the figures)
 # Each step runs even when one before it fails, and the target fails if any
 # step does. Only SIGNOFF PASS at every level and passing checks sign off.
-ECO_CHECKS := CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
+# ECO_BUILD comes from flow/eco.mk, which is included further down.
+ECO_CHECKS = CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
 
 .PHONY: signoff
 signoff:
