@@ -27,3 +27,17 @@ cnr_top,setup_slack_ns,1.15998
 cnr_top,synth_cells,13120
 cnr_top,timed_endpoints,14430
 cnr_top,wire_length_um,1.85056e+06
+cnr_top-eco,bench_block_cycles,1636
+cnr_top-eco,bench_max_source_fifo,709
+cnr_top-eco,cell_area_um2,326137
+cnr_top-eco,core_area_um2,5.42982e+06
+cnr_top-eco,die_area_um2,5.49341e+06
+cnr_top-eco,excepted_endpoints,0
+cnr_top-eco,exceptions,1
+cnr_top-eco,hold_slack_ns,0.042852
+cnr_top-eco,period_ns,7.69
+cnr_top-eco,power_mw,116.376
+cnr_top-eco,setup_slack_ns,1.15995
+cnr_top-eco,synth_cells,13061
+cnr_top-eco,timed_endpoints,14430
+cnr_top-eco,wire_length_um,1.85056e+06
