@@ -10,8 +10,14 @@ to the range FFT from its east edge, on one 130 MHz clock. The top level
 Baryte-CNR interface, and the sizes are derived in Baryte-CNR specification,
 Sizes and margins.
 
-Both levels are signed off: run T9 gave SIGNOFF PASS at the engine and the
-top from a clean checkout, and run T10 passed the release bars at both. Every
+These notes describe release 1.1, whose only change from release 1.0 is the
+reset value of ``ROTATOR_ENABLE`` (see Start-up). Run T12 gave SIGNOFF PASS
+at the engine, the top of release 1.0 and the top of release 1.1 from a clean
+checkout, and run T13 passed the release bars on the top of release 1.1.
+Release 1.0 was signed off in runs T9 and T10. The ECO of release 1.1
+moved the top's slack by less than 1 ps and its power, static drop and cell
+area by less than 0.01% from T9's, so the figures of T9 below still hold.
+Every
 figure below names the run it comes from, as listed in the runs table of
 Runs. A figure comes from the sign-off command's reports of that run unless
 the text gives it as the layout flow's. The figures of runs T4 and T6 were

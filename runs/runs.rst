@@ -3,7 +3,9 @@ Runs
 
 Every run below was made from a clean checkout at the commit named, with
 ``make ci`` unless the record says otherwise. T7 and T8 were run in a
-working copy whose flow and constraint files equal that commit's. Slack is at the slow corner
+working copy whose flow and constraint files equal that commit's, and T11
+and T14 in a working copy whose patch and ECO scripts equal that commit's.
+``cnr_top_eco`` is the top of release 1.1. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
 placed at the level, without macros and filler.
@@ -28,6 +30,12 @@ placed at the level, without macros and filler.
    T9      2dd73c8   cnr_top      sign-off    +1.160    0         +0.043      5          0           326,133
    T10     749bc99   cnr_engine   release     +0.764    0         +0.059      0          0           798,376
    T10     749bc99   cnr_top      release     +1.160    0         +0.043      5          0           326,133
+   T11     3bb7f0e   cnr_top_eco  sign-off    +1.160    0         +0.043      5          0           326,137
+   T12     5422b20   cnr_engine   sign-off    +0.764    0         +0.059      0          0           798,376
+   T12     5422b20   cnr_top      sign-off    +1.160    0         +0.043      5          0           326,133
+   T12     5422b20   cnr_top_eco  sign-off    +1.160    0         +0.043      5          0           326,137
+   T13     6e0aa45   cnr_top_eco  release     +1.160    0         +0.043      5          0           326,137
+   T14     5422b20   cnr_top_eco  DRC only    n/a       n/a       n/a         n/a        0           n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
@@ -45,4 +53,7 @@ before any repair. Records of the runs that decided something:
 - T8: the top's DRC with the kit's extra rules.
 - T9: sign-off of both levels from a clean checkout.
 - T10: the release run of both levels.
+- T11 to T14: release 1.1, the ECO on the routed top of release 1.0, its
+  sign-off from a clean checkout, its release run and its DRC with the
+  kit's extra rules.
 - Flat timing of runs T6 and T10.
