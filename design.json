@@ -61,7 +61,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=rate",
       "+test=reset_sweep",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=power_up +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

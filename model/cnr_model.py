@@ -325,7 +325,7 @@ class StreamProcessor:
 
     def reset(self):
         self.dechirp_offset = 0
-        self.rotator_enable = 1
+        self.rotator_enable = 0
         self.state = WAIT_HEADER
         self.table_word = 0
         self.table_half = 0

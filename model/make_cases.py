@@ -124,6 +124,10 @@ def register(address, value, tlast=1):
     return [(1, tlast, model.header_beat(model.KIND_REGISTER, address, value))]
 
 
+def enable_rotator(case, text="ROTATOR_ENABLE = 1"):
+    case.configure(register(model.ROTATOR_ENABLE, 1), text)
+
+
 def data_beats(generator, count, tlast=1):
     beats = [(1, 0, model.data_beat(generator.randrange(model.TURN), generator.randrange(model.TURN)))
              for _ in range(count)]
@@ -137,6 +141,7 @@ def workload(verbose=True):
     generator = random.Random(0x5EED01)
     case = Case("workload", verbose)
     case.configure(model.table_packet(random_phases(generator)), "full table load")
+    enable_rotator(case)
     case.configure(register(model.DECHIRP_OFFSET, 0x3A5C), "DECHIRP_OFFSET = 0x3a5c")
     case.samples(random_samples(generator, 8 * model.HOP), "random samples and phase error, 8 blocks")
     return case
@@ -147,6 +152,7 @@ def tone(verbose=True):
     delay = 3
     phases = [(64 * delay * k + 1000) % model.TURN for k in range(model.BLOCK_SIZE)]
     case.configure(model.table_packet(phases), f"table for a delay of {delay} and a 1000/65536 turn phase")
+    enable_rotator(case)
 
     bin_index = 37
     case.samples(tone_samples(bin_index, 0, 3 * model.HOP),
@@ -177,6 +183,7 @@ def table(verbose=True):
     generator = random.Random(0x5EED02)
     case = Case("table", verbose)
     case.configure(model.table_packet(random_phases(generator)), "table A from word 0")
+    enable_rotator(case)
     case.samples(random_samples(generator, 3 * model.HOP), "3 blocks")
 
     case.configure(model.table_packet(random_phases(generator), 0x9C),
@@ -217,6 +224,7 @@ def config(verbose=True):
         case.samples(random_samples(generator, count), text, tlast)
 
     case.configure(model.table_packet(random_phases(generator)), "first packet after reset, full table load")
+    enable_rotator(case)
     samples(100, "random, some with tlast set, which samples ignore")
 
     case.configure(data_beats(generator, 3), "headless data beats, tlast on the third")
@@ -273,19 +281,21 @@ def reset(verbose=True):
     generator = random.Random(0x5EED04)
     case = Case("reset", verbose)
     case.configure(model.table_packet(random_phases(generator)), "segment 1: full table load")
+    enable_rotator(case)
     case.configure(register(model.DECHIRP_OFFSET, 0x1234), "DECHIRP_OFFSET = 0x1234")
     case.samples(random_samples(generator, 2 * model.HOP), "2 blocks")
     case.configure(register(model.ROTATOR_ENABLE, 0), "ROTATOR_ENABLE = 0")
     case.samples(random_samples(generator, model.HOP // 2), "half a block")
     case.reset()
 
-    case.samples(random_samples(generator, model.HOP + model.HOP // 2),
-                 "segment 2: 1.5 blocks, no configuration, the old table")
+    enable_rotator(case, "segment 2: ROTATOR_ENABLE = 1 without a table load")
+    case.samples(random_samples(generator, model.HOP + model.HOP // 2), "1.5 blocks, the old table")
     case.configure([(1, 0, (0x3 << 44))], "bad marker without tlast, left open")
     case.reset()
 
     case.configure(register(model.DECHIRP_OFFSET, 0x4321), "segment 3: DECHIRP_OFFSET = 0x4321")
     case.configure(model.table_packet(random_phases(generator), 0x10), "full table load from word 0x10")
+    enable_rotator(case)
     case.samples(random_samples(generator, 2 * model.HOP), "2 blocks")
     return case
 
@@ -294,18 +304,36 @@ def sweep(verbose=True):
     generator = random.Random(0x5EED05)
     case = Case("sweep", verbose)
     case.configure(model.table_packet(random_phases(generator)), "stream 0: full table load")
+    enable_rotator(case)
     case.configure(register(model.DECHIRP_OFFSET, 0x5A5A), "DECHIRP_OFFSET = 0x5a5a")
     case.samples(random_samples(generator, model.HOP), "1 block")
     case.reset()
 
+    enable_rotator(case, "stream 1: ROTATOR_ENABLE = 1 without a table load")
     case.samples(random_samples(generator, 2 * model.HOP),
-                 "stream 1: 2 blocks, no configuration, the table kept, cut by each reset of the sweep")
+                 "2 blocks, the table kept, cut by each reset of the sweep")
+    return case
+
+
+def power_up(verbose=True):
+    generator = random.Random(0x5EED06)
+    case = Case("power_up", verbose)
+    case.samples(random_samples(generator, 2 * model.HOP), "stream 0: 2 blocks, no configuration, rotated by 0")
+    case.reset()
+
+    case.configure(model.table_packet(random_phases(generator)), "stream 1: full table load")
+    enable_rotator(case)
+    case.samples(random_samples(generator, model.HOP), "1 block")
+    case.reset()
+
+    case.samples(random_samples(generator, 2 * model.HOP),
+                 "stream 2: 2 blocks, no configuration, rotated by 0 although the table is kept")
     return case
 
 
 # Vector files
 
-CASES = (workload, tone, table, config, reset, sweep)
+CASES = (workload, tone, table, config, reset, sweep, power_up)
 
 
 def case_files(case):

@@ -265,7 +265,8 @@ class StreamTest(unittest.TestCase):
         generator = random.Random(32)
         values = random_samples(generator, model.HOP)
         thetas = [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
-        outputs = model.run_stream(stream_events(model.table_packet(thetas) + sample_tuples(values)))
+        beats = model.table_packet(thetas) + model.register_packet(model.ROTATOR_ENABLE, 1) + sample_tuples(values)
+        outputs = model.run_stream(stream_events(beats))
         x = [(0, 0)] * model.OVERLAP + [model.dechirp(model.sample_beat(i, q, 0), 0) for i, q in values]
         expected = [model.pack(value) for value in model.block_transform(x, thetas)[model.OVERLAP:]]
         self.assertEqual([entry[2] for entry in outputs], expected)
@@ -277,17 +278,18 @@ class StreamTest(unittest.TestCase):
         table_a = [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
         table_b = [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
         samples = sample_tuples(values)
+        enable = model.register_packet(model.ROTATOR_ENABLE, 1)
 
         for position, expected in ((model.HOP - 1, [table_b, table_b]),
                                    (model.HOP, [table_a, table_b]),
                                    (model.HOP + 1, [table_a, table_b])):
             processor = model.StreamProcessor()
-            beats = model.table_packet(table_a) + samples[:position] + model.table_packet(table_b)
+            beats = model.table_packet(table_a) + enable + samples[:position] + model.table_packet(table_b)
             model.run_stream(stream_events(beats + samples[position:]), processor)
             self.assertEqual(processor.blocks, expected, f"table B after {position} samples")
 
         processor = model.StreamProcessor()
-        beats = (model.table_packet(table_a) + samples[:model.HOP - 1]
+        beats = (model.table_packet(table_a) + enable + samples[:model.HOP - 1]
                  + model.register_packet(model.ROTATOR_ENABLE, 0) + samples[model.HOP - 1:])
         model.run_stream(stream_events(beats), processor)
         self.assertEqual(processor.blocks, [None, None])
@@ -358,8 +360,8 @@ class ParserTest(unittest.TestCase):
         self.feed([self.register_write(1, address=model.ROTATOR_ENABLE)])
         self.processor.reset()
         self.assertEqual(self.processor.table, list(range(model.BLOCK_SIZE)))
-        self.assertEqual(self.processor.rotator_enable, 1)
-        report("parser: the table is kept across reset")
+        self.assertEqual(self.processor.rotator_enable, 0)
+        report("parser: the table is kept across reset, and ROTATOR_ENABLE returns to 0")
 
     def test_headless_data_beats(self):
         self.feed([(1, 0, model.data_beat(1, 2)), (1, 0, model.data_beat(3, 4)),
@@ -439,10 +441,32 @@ class ParserTest(unittest.TestCase):
     def test_unloaded_table_is_an_error(self):
         beats = sample_tuples([(0, 0)] * model.HOP)
         with self.assertRaises(ValueError):
-            model.run_stream(stream_events(beats))
-        outputs = model.run_stream(stream_events(model.register_packet(model.ROTATOR_ENABLE, 0) + beats))
+            model.run_stream(stream_events(model.register_packet(model.ROTATOR_ENABLE, 1) + beats))
+        outputs = model.run_stream(stream_events(beats))
         self.assertEqual(len(outputs), model.HOP)
         report("stream: a block that reads a never-loaded phase is refused")
+
+    def test_rotator_off_after_reset(self):
+        generator = random.Random(35)
+        values = random_samples(generator, 2 * model.HOP, 2047)
+        thetas = [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
+        processor = model.StreamProcessor()
+        self.assertEqual(processor.rotator_enable, 0)
+
+        # Samples straight after power-up pass unrotated
+        outputs = model.run_stream(stream_events(sample_tuples(values[:model.HOP])), processor)
+        x = [(0, 0)] * model.OVERLAP + processor.samples
+        expected = [model.pack(value) for value in model.block_transform(x, None)[model.OVERLAP:]]
+        self.assertEqual([entry[2] for entry in outputs], expected)
+        self.assertEqual(processor.blocks, [None])
+
+        # A reset turns an enabled rotator off and keeps the table
+        beats = model.table_packet(thetas) + model.register_packet(model.ROTATOR_ENABLE, 1) + sample_tuples(values)
+        model.run_stream(stream_events(beats) + [("reset",)] + stream_events(sample_tuples(values)), processor)
+        self.assertEqual(processor.rotator_enable, 0)
+        self.assertEqual(processor.table, thetas)
+        self.assertEqual(processor.blocks, [None, None])
+        report("ROTATOR_ENABLE: 0 after reset, so blocks without a register write rotate by 0")
 
 
 class CaseFileTest(unittest.TestCase):

@@ -19,6 +19,7 @@ runs=(
   "+test=rate"
   "+test=reset_sweep"
   "+test=reset_phase"
+  "+test=power_up +verilator+rand+reset+2"
 )
 
 # Take the build command from the environment

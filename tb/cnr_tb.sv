@@ -41,13 +41,15 @@ module cnr_tb;
   localparam int OVERLAP = 256;
 
   // reset sweep settings, in cycles from the start of stream 1
-  localparam int SWEEP_PASS1_FIRST = 1000;
+  // Stream 1 opens with a ROTATOR_ENABLE write, which puts its samples one
+  // cycle later, so every offset is one cycle later too.
+  localparam int SWEEP_PASS1_FIRST = 1001;
   localparam int SWEEP_PASS1_STEPS = 26;
-  localparam int SWEEP_PASS2_FIRST = 1500;
+  localparam int SWEEP_PASS2_FIRST = 1501;
   localparam int SWEEP_PASS2_STEPS = 8;
 
   // phase reset run settings, in cycles from the start of stream 1
-  localparam int PHASE_CUT_FIRST = 1500;
+  localparam int PHASE_CUT_FIRST = 1501;
   localparam int PHASE_CUT_STEP = 12;
   localparam int PHASE_CUTS = 2;
 
@@ -776,6 +778,17 @@ module cnr_tb;
     end
   endtask
 
+  // Samples from a random start with no configuration, then a table with the
+  // rotator on, then samples again with no configuration. Streams 0 and 2
+  // must come out rotated by 0, whatever the table holds.
+  task automatic run_power_up();
+    if (stream_count != 3 || input_entries[0][49] || input_entries[0][55:52] != KIND_DATA) begin
+      fail("power-up run needs three streams, the first starting with a sample");
+      return;
+    end
+    run_case(0);
+  endtask
+
   // Hold the design's assertions until the first reset
   // From a random start the design's checks see state that no reset has cleared yet.
   initial begin
@@ -804,6 +817,7 @@ module cnr_tb;
       "config": case_name = "config";
       "reset": case_name = "reset";
       "reset_sweep", "reset_phase": case_name = "sweep";
+      "power_up": case_name = "power_up";
       default: begin
         abort($sformatf("unknown test '%s'", test_name));
       end
@@ -831,6 +845,7 @@ module cnr_tb;
       "reset_sweep": run_reset_sweep();
       "reset_phase": run_reset_phase();
       "rate": run_rate();
+      "power_up": run_power_up();
       default: ;
     endcase
 

@@ -205,7 +205,7 @@ module cnr_input_port (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rotator_enable <= 1'b1;
+      rotator_enable <= 1'b0;
     end else if (pop && placed_header && rotator_write) begin
       rotator_enable <= beat_data[0];
     end

@@ -86,7 +86,13 @@ module cnr_xcheck_tb;
       if ($isunknown(s_axis_tready)) fail($sformatf("s_axis_tready is %b", s_axis_tready));
       if ($isunknown(m_axis_tvalid)) fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
       if ($isunknown(m_axis_tlast)) fail($sformatf("m_axis_tlast is %b", m_axis_tlast));
-      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) fail($sformatf("m_axis_tdata is %h while valid", m_axis_tdata));
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) begin
+        if (output_blocks == 0) begin
+          fail($sformatf("m_axis_tdata is %h while valid, in block 0, before any table load", m_axis_tdata));
+        end else begin
+          fail($sformatf("m_axis_tdata is %h while valid", m_axis_tdata));
+        end
+      end
     end
   end
 
@@ -138,13 +144,27 @@ module cnr_xcheck_tb;
     $display("cycle %0d: phase table loaded", cycle);
   endtask
 
-  // Send samples without pause
+  // Turn the rotator on
+  task automatic enable_rotator();
+    send({4'hA, 4'd1, 8'd1, 32'd1}, 1'b1, 1'b1);
+    $display("cycle %0d: ROTATOR_ENABLE written to 1", cycle);
+  endtask
+
+  // Send one random sample
+  task automatic send_sample();
+    send({24'(next_random()), 24'(next_random())}, 1'b0, 1'b0);
+  endtask
+
+  // Send block 0 before any table load, then the table, then samples without pause
+  // Block 0 reads phase words from a table that holds X since power-up, which
+  // must not reach the output while ROTATOR_ENABLE is 0.
   initial begin
     wait (traffic);
+    repeat (BLOCK) send_sample();
+    $display("cycle %0d: block 0 sent with no table load", cycle);
     load_table();
-    forever begin
-      send({24'(next_random()), 24'(next_random())}, 1'b0, 1'b0);
-    end
+    enable_rotator();
+    forever send_sample();
   end
 
   initial begin
@@ -179,7 +199,8 @@ module cnr_xcheck_tb;
     repeat (20) @(posedge clk);
     #1;
     if (errors == 0) begin
-      $display("XCHECK PASS: no unknown control output in %0d cycles, %0d output beats, %0d blocks", cycle - checked_from, output_beats, output_blocks);
+      $display("XCHECK PASS: no unknown control output in %0d cycles, %0d output beats, %0d blocks, block 0 known with no table load",
+               cycle - checked_from, output_beats, output_blocks);
     end else begin
       $error("%0d unknown control outputs after reset", errors);
     end
