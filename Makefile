@@ -42,8 +42,8 @@ MACRO_LIBS_FAST_cnr_top := $(SRAM_LIBS_FAST) $(ENGINE_VIEWS)/cnr_engine_fast.lib
 MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE_VIEW_FILES)
 
 # Environment of every stage
-# A build that reuses another level's module and constraints, as the ECO of
-# release 1.1 does with the top's, names that level in TOP_<build>.
+# A build that reuses another level's module and constraints, as a
+# functional ECO's does, names that level in TOP_<build>.
 level_top = $(or $(TOP_$(1)),$(1))
 stage_env = LEVEL=$(call level_top,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(call level_top,$(1)).sdc \
 	THREADS=$(THREADS) \
@@ -242,7 +242,7 @@ latest_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(BUILD
 latest = $(BUILD_ROOT)/$(1)/$(call latest_stage,$(1))
 CHECKS_DIR := $(BUILD_ROOT)/checks
 PYTHON_EXE ?= python3
-# The top that the checks read, cnr_top_eco for release 1.1
+# The top that the checks read
 CHECKED_TOP ?= cnr_top
 CHECKS := check-regfile-gates check-regfile-loop check-clock-tree check-top-metal check-flat-timing
 
@@ -292,43 +292,32 @@ checks-self-test: check-netlist-cnr_engine
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of both levels of release 1.0 from RTL to GDS and of the ECO of
-# release 1.1, then the project's own checks on the ECO's layout and the
-# hand-off views of release 1.1 (SIGNOFF_FLAGS=--record records the figures)
+# Sign-off of both levels from RTL to GDS, then the project's own checks on
+# the routed layouts and the hand-off views (SIGNOFF_FLAGS=--record records
+# the figures)
 # Each step runs even when one before it fails, and the target fails if any
 # step does. Only SIGNOFF PASS at every level and passing checks sign off.
-# ECO_BUILD comes from flow/eco.mk, which is included further down.
-ECO_CHECKS = CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
-
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory LEVEL=cnr_engine gds views || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cnr_engine gds views equiv || status=1; \
 	signoff run signoff/cnr_engine.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=cnr_top gds || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cnr_top gds equiv || status=1; \
 	signoff run signoff/cnr_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) gds equiv || status=1; \
-	signoff run signoff/cnr_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-model || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) scan-sim || status=1; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
-	python3 scripts/flow_gate.py --levels cnr_engine cnr_top $(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
-	python3 scripts/check_floorplan.py $(BUILD_ROOT)/$(ECO_BUILD)/eco.def || status=1; \
 	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) $(ECO_BUILD))
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
 
-include flow/eco.mk
 include flow/handoff.mk
 .PHONY: FORCE
 FORCE:

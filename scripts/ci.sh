@@ -43,23 +43,11 @@ step signoff_top_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top.t
 step signoff_engine_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only lock,design,bench,coverage,mutants
 step reset_xcheck make xcheck
 
-# Release 1.1: the patched copy's model, function and four-state check
-step eco_source make eco-source
-step eco_model make eco-model
-step signoff_eco_function verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/cnr_top-eco.function
-step eco_xcheck make eco-xcheck
-
 # Flow at full size to GDS, with the netlist proved equal to the RTL
 step flow make ci-flow
 step gds bash -c 'make LEVEL=cnr_engine gds && make LEVEL=cnr_top gds'
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_self_test python3 scripts/flow_gate.py --self-test
-
-# Release 1.1: the ECO on the routed top of release 1.0, proved equal to the
-# patched RTL, with its gate and the frozen check against release 1.0
-step eco_flow make LEVEL=cnr_top_eco flow equiv gds
-step eco_gate python3 scripts/flow_gate.py --levels cnr_top_eco
-step eco_layout verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top_eco.toml --only frozen,placement,routing,antenna --out build/signoff/cnr_top-eco.layout
 
 # Placement, macros, supplies and routing of each level
 step layout_engine verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_engine.toml --only placement,macros,grid,routing --out build/signoff/cnr_engine.layout
@@ -80,7 +68,6 @@ step checks make checks $flat_runs
 step checks_self_test make checks-self-test $flat_runs
 step scan_engine make LEVEL=cnr_engine scan-sim
 step scan_top make LEVEL=cnr_top scan-sim
-step scan_eco make LEVEL=cnr_top_eco scan-sim
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
