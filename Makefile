@@ -287,6 +287,27 @@ checks-self-test: check-netlist-cnr_engine
 	$(BUILD_ROOT)/cnr_engine/final.gds
 	$(call flat_timing,--self-test $(flat_runs))
 
+# The kit's antenna deck, made stricter, on a level's GDS
+# The kit's deck counts a driver that only a higher metal joins as a diode,
+# so it passes most antennas that a hardened block's edge leaves. The copy
+# counts only real diodes. It takes about 20 minutes at the top, outside CI.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(BUILD_ROOT)/$(LEVEL)/antenna_strict
+
+.PHONY: antenna-strict
+antenna-strict: $(BUILD_ROOT)/$(LEVEL)/final.gds
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@if cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc || ! grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc; then \
+		echo "antenna-strict: the kit's deck no longer takes the changes"; exit 1; fi
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD_ROOT)/$(LEVEL)/final.gds -rd topcell=$(call level_top,$(LEVEL)) \
+		-rd report=$(ANTENNA_DIR)/antenna.lyrdb 2>&1 | tee $(ANTENNA_DIR)/antenna.log
+	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { echo "antenna-strict: no report"; exit 1; }
+	@markers=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb || true); \
+	echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"; \
+	test "$$markers" -eq 0
+
 # Every check that continuous integration runs
 .PHONY: ci
 ci:

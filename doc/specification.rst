@@ -586,6 +586,128 @@ block over the 1.98 mm from the north edge to the south edge, while an
 engine is fed over its whole area from TopMetal1 above. The drops themselves
 are known only from the analysis of the routed levels.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a later change of a few
+gates can be made in metal alone. Release 1.1 had to place new cells because
+neither level had any. Its change needed an AOI, an inverter and an OR-type
+gate beside one register, and a cluster holds those and the other gates that
+a small change of logic, a repair or a new register most often needs.
+
+.. table:: Cells of one spare cluster
+
+   ====================  =====  ==========  ==============================================
+   Cell                  Count  Area (um2)  Use
+   ====================  =====  ==========  ==============================================
+   ``sg13g2_inv_1``      2      10.89       Inversion, the release 1.1 shape
+   ``sg13g2_buf_2``      2      18.14       Buffering a moved or longer net
+   ``sg13g2_nand2_1``    1      7.26        Two-input logic
+   ``sg13g2_nor2_1``     1      7.26        Two-input logic
+   ``sg13g2_or2_1``      1      9.07        OR-type term, the release 1.1 shape
+   ``sg13g2_a21oi_1``    1      9.07        AND-OR terms
+   ``sg13g2_a22oi_1``    1      10.89       AND-OR terms, the release 1.1 shape
+   ``sg13g2_o21ai_1``    1      9.07        OR-AND terms
+   ``sg13g2_mux2_1``     1      18.14       Selection, an enable or hold term
+   ``sg13g2_xor2_1``     1      14.52       Comparison and parity
+   ``sg13g2_sdfrbpq_1``  2      127.01      New registers, scan flops as every other
+   Tie cells             17     123.42      One for each spare, one more for each flop
+   Cluster               32     364.75
+   ====================  =====  ==========  ==============================================
+
+Every spare's inputs are tied low by its own ``sg13g2_tielo``, so that a
+change frees exactly the tie of the spare it takes. The outputs of the
+logic spares are left open, and those spares and their ties are kept from
+repair and resizing (dont_touch). A spare flop takes its D from its tie
+cell, its ``RESET_B`` from its own ``sg13g2_tiehi``, and its clock from
+``clk`` through the clock tree like any other register. The spare flops are
+stitched into the scan chains with the other flops, so that a flop that a
+change takes is already clocked, balanced and scan-tested, and the chains
+need no change. A flop outside the chains would leave a register that the
+scan test cannot reach.
+
+A spare gate joins a path through a detour to its cluster and back. At the
+slow corner the detour of length d costs about
+
+   t(d) = (R_spare + R_driver) x c x d + r x c x d^2
+
+with the wire at 0.16 fF/um and 0.93 ohm/um (the routed levels' figures),
+the slowest spare ``sg13g2_a22oi_1`` at 9.2 kOhm and a driver as weak as
+``sg13g2_inv_1`` at 4.5 kOhm (both from the slopes of the slow Liberty).
+Half of each level's worst setup slack at release 1.1 (run T12) is given to
+the detour, and the other half to the change's own gates.
+
+.. table:: Largest distance from a register to its nearest cluster
+
+   =========  ===========  ========  ==========  ======================================
+   Level      Worst setup  Budget    Distance    Clusters
+   =========  ===========  ========  ==========  ======================================
+   Engine     +0.764 ns    0.38 ns   170 um      48, at the centres of an 8 x 6 grid
+   Top        +1.160 ns    0.58 ns   260 um      TOP_CLUSTERS, on a grid of about 240 um
+   =========  ===========  ========  ==========  ======================================
+
+The engine's grid cells are 135 x 163.2 um, so no point of its core is more
+than 149 um from a cluster's centre. The top's clusters stand in the grid
+cells that hold the top's own registers, at the cell's centre, or nearest
+to the centre of those registers where the centre falls on a macro or in a
+channel. Distances are Manhattan, between placed origins. The clusters take
+TOP_AREA of cell area at the top and 17,508 um2 in an engine (2.2% of its
+cells).
+
+Beside each cluster the layout keeps 40 free sites (19.2 um of row) inside
+the cluster's bounding box grown by 10 um. They hold the buffers of a change,
+such as four ``sg13g2_buf_4`` or two ``sg13g2_dlygate4sd3_1`` and a
+``sg13g2_buf_4``, without moving any other cell. Decap never takes them, and
+filler there is removed by the change.
+
+Decap
+~~~~~
+
+Each level carries decap beside its switching current. The slow corner is
+characterized at 1.08 V, 10% below the nominal 1.2 V, and the static drop may
+take 3% of that (see Static IR drop). The remaining 7%, 84 mV, is the local
+droop allowed at a clock edge, so that every cell still sees the slow
+corner's supply or more.
+
+At every clock edge the clock network, meaning the tree's buffers and the
+clock gates with the registers' clock pins that they load, switches within
+the tree's arrival window of a few hundred picoseconds. That charge is drawn
+faster than the supply path outside the block can follow, so the decap
+beside it must hold it. The data logic switches after the edge, spread over
+the cycle as the data settles, and draws its charge through the grid, whose
+drop the static analysis checks. A region's need is therefore
+
+   C = Q / dV,  Q = P_clock / (V x f)
+
+with P_clock the power of the region's clock network on the workload
+(internal and switching, from the sign-off command's power report of run
+T12), V = 1.2 V, f = 130 MHz and dV = 84 mV.
+
+Regions are built from tiles of 80 sites by 10 rows (38.4 x 37.8 um),
+counted from the core's southwest corner, and a cell belongs to the tile
+that holds its origin. A tile belongs to the unit that owns most of the
+registers in it. The register file and the butterfly of an engine are the
+tiles of ``u_regfile`` and of ``u_butterfly``. The clock-gate region of each
+level is every tile that holds a clock gate, and the top's logic region is
+every tile that holds one of the top's own registers. A region's decap is
+every decap cell in its tiles or in the eight tiles around each of them. One
+tile is less than the grid's stripe pitch of 50.4 um, so decap and load then
+share the rails between two stripes. Regions can overlap, and a decap cell
+counts for each region that reaches it.
+
+DECAP_TABLE
+
+The kit's decap cells were simulated at each corner (DECAP_CELLS), and the
+smallest value is the one counted. The flow places the decap before detailed
+routing, because decap placed in the fill after routing breaks the kit's
+rule M1.b, and fills the rest of each row with filler cells.
+
+The registers' own clock-edge charge is not counted. It is about four times
+the clock network's in an engine (20.8 mW of internal power against 5.7 mW,
+run T12), which would need several times the free area of the engine's
+core. It is left to the grid and to the chip's own decoupling, as listed in
+Baryte-CNR integration notes, Supply.
+
 Clocks, resets and modes
 ------------------------
 
