@@ -8,6 +8,9 @@ read_sdc $::env(SDC_FILE)
 # First placement, by which the chains are ordered
 global_placement -timing_driven -density $place_density
 
+# Spare cell clusters
+source flow/common/spares.tcl
+
 # Scan chains and the scan enable tree
 source flow/common/scan_stitch.tcl
 source flow/common/scan_enable_tree.tcl

@@ -28,6 +28,26 @@ set strap_pitch 52.92
 set place_density 0.76
 set signal_layers Metal2-Metal4
 
+# Spare cells
+# A cluster sits at the centre of each cell of an 8 by 6 grid over the core
+# (135.0 um by 163.2 um), so no point of the core is more than 149 um from
+# one, against a limit of 170 um for every register.
+set spare_cells {
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1
+    sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_cluster_rows 3
+set spare_columns 8
+set spare_rows 6
+set spare_occupied_only 0
+set spare_clusters 48
+set spare_max_distance 170.0
+
+# Sites kept free beside each cluster for an ECO's buffers
+set spare_free_sites 40
+
 # Clock tree
 # Leaves drive eight pins at most, as Liberty's fanout limit asks. The skew
 # bound keeps the tree builder from trading skew for slack, which would move

@@ -85,6 +85,9 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved SRAM read-data registers and $ties tie cells moved beside their pins"
 
+# Spare cell clusters
+source flow/common/spares.tcl
+
 # Scan chains and the scan enable tree
 source flow/common/scan_stitch.tcl
 source flow/common/scan_enable_tree.tcl

@@ -126,6 +126,28 @@ set supply_pin_length 10.0
 # Placement
 set place_density 0.60
 
+# Spare cells
+# A 12 by 8 grid over the core gives cells of 229.8 um by 246.2 um. Only
+# cells that hold registers of the top get a cluster, and a cluster whose
+# centre lies on a macro, the keep-out, a halo or a hard blockage goes to
+# the free point nearest to the registers of its cell. The cluster count is
+# the one that this placement gives, and placement stops if it changes.
+set spare_cells {
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1
+    sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_cluster_rows 3
+set spare_columns 12
+set spare_rows 8
+set spare_occupied_only 1
+set spare_clusters 37
+set spare_max_distance 260.0
+
+# Sites kept free beside each cluster for an ECO's buffers
+set spare_free_sites 40
+
 # Clock
 #
 # The nine macros are clocked from an early branch of the tree, about
