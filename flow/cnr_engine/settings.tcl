@@ -28,6 +28,25 @@ set strap_pitch 52.92
 set place_density 0.76
 set signal_layers Metal2-Metal4
 
+# Spare cells
+# Each cluster holds the cells of spare_cells in that order, each with its
+# own tie cells. Every register must have a cluster within
+# spare_max_distance (Manhattan, between origins), and each cluster keeps
+# spare_free_sites free sites within 10 um of its cells.
+set spare_cells {
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_or2_1 1
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+    sg13g2_sdfrbpq_1 2
+}
+set spare_clusters 48
+set spare_max_distance 170
+set spare_free_sites 40
+
+# Decap
+# The need of each region in pF, met by the decap cells in its tiles and
+# their neighbours.
+set decap_need {regfile 133 butterfly 146 clock_gates 102}
+
 # Clock tree
 # Leaves drive eight pins at most, as Liberty's fanout limit asks. The skew
 # bound keeps the tree builder from trading skew for slack, which would move

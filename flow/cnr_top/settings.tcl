@@ -126,6 +126,26 @@ set supply_pin_length 10.0
 # Placement
 set place_density 0.60
 
+# Spare cells
+# Each cluster holds the cells of spare_cells in that order, each with its
+# own tie cells. Every register must have a cluster within
+# spare_max_distance (Manhattan, between origins), and each cluster keeps
+# spare_free_sites free sites within 10 um of its cells.
+set spare_cells {
+    sg13g2_inv_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_or2_1 1
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+    sg13g2_sdfrbpq_1 2
+}
+# The cluster count is provisional until the top's spares are placed.
+set spare_clusters 32
+set spare_max_distance 260
+set spare_free_sites 40
+
+# Decap
+# The need of each region in pF, met by the decap cells in its tiles and
+# their neighbours.
+set decap_need {logic 320 clock_gates 100}
+
 # Clock
 #
 # The nine macros are clocked from an early branch of the tree, about
