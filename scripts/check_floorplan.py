@@ -2,7 +2,9 @@
 """Floorplan and scan check."""
 
 import argparse
+import bisect
 import fnmatch
+import math
 import os
 import re
 import shutil
@@ -36,18 +38,23 @@ class Check:
 # Settings and limits
 
 def read_settings(path):
+    # Stop at the first error, because tclsh reports errors in a script on its input and goes on
     script = f"""
-        source {{{path}}}
+        if {{[catch {{source {{{path}}}}} error]}} {{ puts stderr $error; exit 1 }}
         foreach name [lsort [info vars]] {{
-            if {{[array exists $name] || $name in {{name tcl_interactive}}}} continue
+            if {{[array exists $name] || $name in {{name error tcl_interactive}}}} continue
             if {{$name eq "pin_groups"}} continue
             puts "$name\\t[string map {{"\\n" " "}} [set $name]]"
         }}
-        foreach {{edge patterns}} $pin_groups {{
-            foreach pattern $patterns {{ puts "pin_group\\t$edge $pattern" }}
+        if {{[info exists pin_groups]}} {{
+            foreach {{edge patterns}} $pin_groups {{
+                foreach pattern $patterns {{ puts "pin_group\\t$edge $pattern" }}
+            }}
         }}
     """
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"{path} does not run: {result.stderr.strip()}")
     settings = {"pin_group": []}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
@@ -178,6 +185,9 @@ def read_def(path):
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(float(value) for value in die.groups())
+    design["rows"] = [(float(x), float(y), int(count), float(step)) for x, y, count, step in
+                      re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    design["row_statements"] = len(re.findall(r"^ROW ", text, re.M))
 
     components = {}
     for statement in statements(section(text, "COMPONENTS")):
@@ -196,6 +206,7 @@ def read_def(path):
         name = tokens[1]
         net = re.search(r"\+ NET (\S+)", statement).group(1)
         use = re.search(r"\+ USE (\w+)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
         shapes = []
         for port in re.split(r"\+ PORT", statement):
             layers = re.findall(r"\+ LAYER (\S+)(?: MASK \d+)?(?: SPACING \d+| DESIGNRULEWIDTH \d+)? "
@@ -206,7 +217,8 @@ def read_def(path):
             location = (float(place.group(1)), float(place.group(2)))
             for layer, *box in layers:
                 shapes.append((layer, transform(tuple(float(value) for value in box), location, place.group(3))))
-        pins[name] = {"net": net, "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        pins[name] = {"net": net, "use": use.group(1) if use else "SIGNAL", "shapes": shapes,
+                      "direction": direction.group(1) if direction else "INOUT"}
     design["pins"] = pins
 
     blockages = []
@@ -391,33 +403,35 @@ def check_top(design, settings, masters, routing_layers, check):
                  if not problems else "; ".join(problems))
 
 
+def follow_loads(design, masters, net_of, net, inverted=False, seen=None):
+    """Loads of a net as (instance, pin, inverted), looking through buffers and inverters."""
+    seen = set() if seen is None else seen
+    found = []
+    for instance, pin in design["nets"].get(net, {"connections": []})["connections"]:
+        if instance == "PIN":
+            found.append(("PIN", pin, inverted))
+            continue
+        master_name = design["components"][instance]["master"]
+        master = masters.get(master_name)
+        if master is None or master[2].get(pin, ("INOUT",))[0] != "INPUT":
+            continue
+        kind = re.match(r"sg13g2_(buf|dlygate\w*|inv)_\d+$", master_name)
+        if kind:
+            output = net_of.get((instance, "Y" if kind.group(1) == "inv" else "X"))
+            if output and output not in seen:
+                seen.add(output)
+                found.extend(follow_loads(design, masters, net_of, output, inverted ^ (kind.group(1) == "inv"), seen))
+        else:
+            found.append((instance, pin, inverted))
+    return found
+
+
 def check_chains(design, masters, chain_count, check):
-    nets = design["nets"]
     components = design["components"]
     net_of = {}
-    for net, item in nets.items():
+    for net, item in design["nets"].items():
         for instance, pin in item["connections"]:
             net_of[(instance, pin)] = net
-
-    def loads(net, inverted, seen):
-        """Loads of a net as (instance, pin, inverted), looking through buffers and inverters."""
-        found = []
-        for instance, pin in nets.get(net, {"connections": []})["connections"]:
-            if instance == "PIN":
-                found.append(("PIN", pin, inverted))
-                continue
-            master = masters.get(components[instance]["master"])
-            if master is None or master[2].get(pin, ("INOUT",))[0] != "INPUT":
-                continue
-            kind = re.match(r"sg13g2_(buf|dlygate\w*|inv)_\d+$", components[instance]["master"])
-            if kind:
-                output = net_of.get((instance, "Y" if kind.group(1) == "inv" else "X"))
-                if output and output not in seen:
-                    seen.add(output)
-                    found.extend(loads(output, inverted ^ (kind.group(1) == "inv"), seen))
-            else:
-                found.append((instance, pin, inverted))
-        return found
 
     present = 0
     lengths = []
@@ -432,7 +446,7 @@ def check_chains(design, masters, chain_count, check):
         net = start
         ok = False
         while net is not None and flops <= len(components):
-            found = loads(net, False, set())
+            found = follow_loads(design, masters, net_of, net)
             end = next((inverted for instance, pin, inverted in found
                         if instance == "PIN" and pin == f"scan_out[{bit}]"), None)
             if end is not None:
@@ -490,40 +504,599 @@ def check_layers(design, top_layer, routing_layers, vias, check):
     check.report("routing layers", not above, detail + (f"; above it: {', '.join(above[:5])}" if above else ""))
 
 
-def run(arguments):
-    check = Check()
-    print(f"check_floorplan: {arguments.def_file} as {arguments.level}", flush=True)
+# Tiles and regions
+
+TILE_SITES = 80
+TILE_ROWS = 10
+SPARE_NAME = re.compile(r"spare_c(\d{3})_(\d{2})(?:_(tie|tiehi))?$")
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+SPARE_WINDOW_MARGIN = 10.0
+
+
+def faults(problems):
+    return f"{len(problems)} {'fault' if len(problems) == 1 else 'faults'}: {'; '.join(problems[:5])}"
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def is_register(name, master):
+    return master.startswith("sg13g2_sdfrbp") and not SPARE_NAME.match(name)
+
+
+def layout_grid(design):
+    rows = design["rows"]
+    if not rows or len(rows) != design["row_statements"]:
+        raise ValueError(f"{len(rows)} of the DEF's {design['row_statements']} rows are horizontal rows of sites")
+    steps = {step for _, _, _, step in rows}
+    heights = sorted({y for _, y, _, _ in rows})
+    if len(steps) != 1 or len(heights) < 2:
+        raise ValueError(f"rows of {len(steps)} site widths at {len(heights)} heights")
+    site = steps.pop()
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    return {"x0": min(x for x, _, _, _ in rows), "y0": heights[0], "site": site, "row": row_height,
+            "tile_width": TILE_SITES * site, "tile_height": TILE_ROWS * row_height}
+
+
+def tile_of(location, grid):
+    return (int((location[0] - grid["x0"]) // grid["tile_width"]),
+            int((location[1] - grid["y0"]) // grid["tile_height"]))
+
+
+def reach(tiles):
+    return {(column + dx, row + dy) for column, row in tiles for dx in (-1, 0, 1) for dy in (-1, 0, 1)}
+
+
+def find_regions(design, level, grid):
+    registers = {}
+    gates = set()
+    for name, item in design["components"].items():
+        if item["location"] is None:
+            continue
+        tile = tile_of(item["location"], grid)
+        if is_register(name, item["master"]):
+            unit = plain(name).split(".")[0]
+            registers.setdefault(tile, {})
+            registers[tile][unit] = registers[tile].get(unit, 0) + 1
+        elif item["master"] == "sg13g2_slgcp_1":
+            gates.add(tile)
+
+    # Break a tie between units by name
+    units = {tile: min(counts.items(), key=lambda pair: (-pair[1], pair[0]))[0] for tile, counts in registers.items()}
+    if level == "cnr_engine":
+        return {"regfile": {tile for tile, unit in units.items() if unit == "u_regfile"},
+                "butterfly": {tile for tile, unit in units.items() if unit == "u_butterfly"},
+                "clock_gates": gates}
+    return {"logic": set(units), "clock_gates": gates}
+
+
+# Settings lists and generated files
+
+def settings_pairs(settings, name):
+    if name not in settings:
+        raise ValueError(f"settings variable {name} missing")
+    words = settings[name].split()
+    try:
+        pairs = [(key, float(value)) for key, value in zip(words[0::2], words[1::2])]
+    except ValueError:
+        pairs = []
+    if not words or len(words) % 2 or not pairs:
+        raise ValueError(f"settings variable {name} is not a list of names and numbers: '{' '.join(words)}'")
+    return pairs
+
+
+def settings_number(settings, name):
+    if name not in settings:
+        raise ValueError(f"settings variable {name} missing")
+    try:
+        return float(settings[name])
+    except ValueError:
+        raise ValueError(f"settings variable {name} is not a number: '{settings[name]}'") from None
+
+
+def read_capacitance(path):
+    if not os.path.exists(path):
+        raise ValueError(f"{path} missing")
+    script = f"if {{[catch {{source {{{path}}}; puts $decap_capacitance}} error]}} {{ puts stderr $error; exit 1 }}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"{path} does not run: {result.stderr.strip()}")
+    words = result.stdout.split()
+    capacitance = {}
+    for master, value in zip(words[0::2], words[1::2]):
+        if not re.fullmatch(r"sg13g2_decap_\d+", master) or not re.fullmatch(r"\d+(\.\d*)?([eE][-+]?\d+)?", value):
+            raise ValueError(f"{path} gives '{master} {value}', not a decap cell and its capacitance")
+        capacitance[master] = float(value)
+    if not capacitance or len(words) % 2:
+        raise ValueError(f"{path} holds no list of decap cells and capacitances: '{result.stdout.strip()}'")
+    return capacitance
+
+
+# Connectivity
+
+def connectivity(design, masters):
+    """The net on each instance pin, and the drivers of each net."""
+    net_of = {}
+    drivers = {}
+    for net, item in design["nets"].items():
+        sources = []
+        for instance, pin in item["connections"]:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if design["pins"].get(pin, {}).get("direction", "INOUT") in ("INPUT", "INOUT"):
+                    sources.append(("PIN", pin))
+                continue
+            component = design["components"].get(instance)
+            master = masters.get(component["master"]) if component else None
+            if master and master[2].get(pin, ("INPUT",))[0] in ("OUTPUT", "INOUT"):
+                sources.append((instance, pin))
+        drivers[net] = sources
+    return net_of, drivers
+
+
+def input_pins(master):
+    return [pin for pin, (direction, use) in master[2].items() if direction == "INPUT" and use == "SIGNAL"]
+
+
+def check_inputs(design, masters, connections, check):
+    net_of, drivers = connections
+    count = 0
+    open_pins = []
+    floating = []
+    for name, item in design["components"].items():
+        master = masters.get(item["master"])
+        if master is None:
+            continue
+        for pin in input_pins(master):
+            count += 1
+            net = net_of.get((name, pin))
+            if net is None:
+                open_pins.append(f"{name}/{pin}")
+            elif not drivers[net]:
+                floating.append(f"{name}/{pin}")
+    problems = [f"{len(open_pins)} unconnected"] if open_pins else []
+    problems += [f"{len(floating)} on undriven nets"] if floating else []
+    check.report("input pins", not problems, f"{count} input pins of cells and macros"
+                 + (f"; {', '.join(problems)}, such as {(open_pins + floating)[0]}" if problems else ", all driven"))
+
+
+# Spares
+
+def spare_clusters(design):
+    """Spare cells by cluster and index, their ties by cluster, index and kind, and stray spare names."""
+    clusters = {}
+    strays = []
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match is None:
+            if plain(name).startswith("spare"):
+                strays.append(name)
+            continue
+        cluster, index, tie = match.group(1), int(match.group(2)), match.group(3)
+        members = clusters.setdefault(cluster, {"cells": {}, "ties": {}})
+        if tie:
+            members["ties"][(index, tie)] = name
+        else:
+            members["cells"][index] = name
+    return clusters, strays
+
+
+def cluster_position(design, members):
+    locations = [design["components"][name]["location"] for name in members["cells"].values()]
+    locations = [location for location in locations if location is not None]
+    if not locations:
+        return None
+    return (sum(x for x, _ in locations) / len(locations), sum(y for _, y in locations) / len(locations))
+
+
+def check_spare_count(design, clusters, strays, settings, check):
+    components = design["components"]
+    pairs = settings_pairs(settings, "spare_cells")
+    wanted = settings_number(settings, "spare_clusters")
+    if any(count != int(count) or count < 1 for _, count in pairs):
+        raise ValueError(f"settings variable spare_cells has a count that is not a whole number: "
+                         f"'{' '.join(settings['spare_cells'].split())}'")
+    plan = [master for master, count in pairs for _ in range(int(count))]
+    problems = [f"stray name {name}" for name in sorted(strays)]
+    cells = {}
+    for cluster, members in sorted(clusters.items()):
+        for index in sorted(set(members["cells"]) - set(range(len(plan)))):
+            problems.append(f"{members['cells'][index]} beyond the {len(plan)} cells of a cluster")
+        for index, master in enumerate(plan):
+            name = f"spare_c{cluster}_{index:02d}"
+            if index not in members["cells"]:
+                problems.append(f"{name} missing")
+                continue
+            actual = components[name]["master"]
+            cells[actual] = cells.get(actual, 0) + 1
+            if actual != master:
+                problems.append(f"{name} is {actual}, not {master}")
+            wanted_ties = {"tie": "sg13g2_tielo"}
+            if master.startswith("sg13g2_sdf"):
+                wanted_ties["tiehi"] = "sg13g2_tiehi"
+            for kind, tie_master in wanted_ties.items():
+                tie = members["ties"].get((index, kind))
+                if tie is None:
+                    problems.append(f"{name}_{kind} missing")
+                elif components[tie]["master"] != tie_master:
+                    problems.append(f"{tie} is {components[tie]['master']}, not {tie_master}")
+        for index, kind in sorted(members["ties"]):
+            if index >= len(plan) or kind == "tiehi" and not plan[index].startswith("sg13g2_sdf"):
+                problems.append(f"{members['ties'][(index, kind)]} belongs to no spare")
+    for master, count in pairs:
+        if cells.get(master, 0) != wanted * count:
+            problems.append(f"{cells.get(master, 0)} {master}, not {wanted * count:g}")
+    if len(clusters) != wanted:
+        problems.insert(0, f"{len(clusters)} clusters, not {wanted:g}")
+    ties = sum(len(members["ties"]) for members in clusters.values())
+    check.report("spare count", not problems,
+                 f"{len(clusters)} clusters of {len(plan)} cells (settings {wanted:g}), {sum(cells.values())} spares "
+                 f"and {ties} ties" + (f"; {faults(problems)}" if problems else ""))
+
+
+def check_spare_distance(design, clusters, settings, check):
+    units = design["units"]
+    limit = settings_number(settings, "spare_max_distance")
+    positions = {cluster: cluster_position(design, members) for cluster, members in clusters.items()}
+    positions = {cluster: position for cluster, position in positions.items() if position is not None}
+    registers = [(name, item["location"]) for name, item in design["components"].items()
+                 if item["location"] is not None and is_register(name, item["master"])]
+    if not positions or not registers:
+        check.report("spare distance", False, f"{len(positions)} placed clusters and {len(registers)} registers")
+        return
+    worst = (-1.0, None, None)
+    for name, (x, y) in registers:
+        distance, cluster = min((abs(x - px) + abs(y - py), cluster) for cluster, (px, py) in positions.items())
+        worst = max(worst, (distance, name, cluster))
+    distance = worst[0] / units
+    check.report("spare distance", distance <= limit,
+                 f"largest {distance:.1f} um, from {worst[1]} to cluster {worst[2]}, over {len(registers)} registers "
+                 f"and {len(positions)} clusters (limit {limit:g} um)")
+
+
+def check_spare_ties(design, masters, clusters, connections, check):
+    components = design["components"]
+    nets = design["nets"]
+    net_of, drivers = connections
+
+    def describe(sources):
+        return " and ".join(f"{instance}/{pin}" for instance, pin in sources) or "nothing"
+
+    problems = []
+    pins = 0
+    for cluster, members in sorted(clusters.items()):
+        for index, name in sorted(members["cells"].items()):
+            master_name = components[name]["master"]
+            master = masters.get(master_name)
+            if master is None:
+                continue
+            flop = master_name.startswith("sg13g2_sdf")
+            for pin in input_pins(master):
+                pins += 1
+                net = net_of.get((name, pin))
+                if net is None:
+                    problems.append(f"{name}/{pin} unconnected")
+                    continue
+                sources = drivers[net]
+                if flop and pin in ("CLK", "SCE", "SCD"):
+                    tied = [instance for instance, _ in sources
+                            if instance != "PIN" and components[instance]["master"] in TIE_OUTPUTS]
+                    if len(sources) != 1 or tied:
+                        problems.append(f"{name}/{pin} driven by {describe(sources)}")
+                    continue
+                wanted = (f"{name}_tiehi", "L_HI") if flop and pin == "RESET_B" else (f"{name}_tie", "L_LO")
+                if sources != [wanted]:
+                    problems.append(f"{name}/{pin} driven by {describe(sources)}, not {wanted[0]}")
+            if flop:
+                net = net_of.get((name, "Q"))
+                loads = follow_loads(design, masters, net_of, net) if net else []
+                if not any(pin == "SCD" or pin.startswith("scan_in") or instance == "PIN" for instance, pin, _ in loads):
+                    problems.append(f"{name}/Q drives no scan input")
+
+        # Hold each tie to its own spare
+        for (index, kind), tie in sorted(members["ties"].items()):
+            owner = f"spare_c{cluster}_{index:02d}"
+            output = TIE_OUTPUTS.get(components[tie]["master"])
+            net = net_of.get((tie, output))
+            others = [f"{instance}/{pin}" for instance, pin in nets[net]["connections"]
+                      if instance not in (tie, owner)] if net else []
+            if others:
+                problems.append(f"{tie} also drives {others[0]}")
+    if not clusters:
+        check.report("spare inputs", False, "no spares")
+        return
+    check.report("spare inputs", not problems,
+                 f"{pins} input pins of {sum(len(members['cells']) for members in clusters.values())} spares"
+                 + (f"; {faults(problems)}" if problems else
+                    ", each on its own tie or, for a flop's clock and scan pins, on a driven net"))
+
+
+def row_occupancy(design, masters, grid):
+    """Spans of every placed cell but filler, by the height of each row that it covers."""
+    units = design["units"]
+    heights = sorted({y for _, y, _, _ in design["rows"]})
+    spans = {}
+    for item in design["components"].values():
+        if item["location"] is None or item["master"] not in masters or item["master"].startswith("sg13g2_fill"):
+            continue
+        box = component_box(item, masters, units)
+        first = bisect.bisect_right(heights, box[1] - grid["row"])
+        for y in heights[first:bisect.bisect_left(heights, box[3])]:
+            spans.setdefault(y, []).append((box[0], box[2]))
+    return spans
+
+
+def free_sites(window, design, grid, spans):
+    free = 0
+    for x, y, count, step in design["rows"]:
+        if y < window[1] or y + grid["row"] > window[3]:
+            continue
+        first = max(0, math.ceil((window[0] - x) / step))
+        last = min(count, math.floor((window[2] - x) / step))
+        covered = set()
+        for start, end in spans.get(y, ()):
+            low = max(first, math.floor((start - x) / step))
+            high = min(last, math.ceil((end - x) / step))
+            covered.update(range(low, high))
+        free += max(0, last - first) - len(covered)
+    return free
+
+
+def spare_window(design, masters, members):
+    units = design["units"]
+    boxes = [component_box(design["components"][name], masters, units)
+             for name in list(members["cells"].values()) + list(members["ties"].values())
+             if design["components"][name]["location"] is not None and design["components"][name]["master"] in masters]
+    if not boxes:
+        return None
+    margin = SPARE_WINDOW_MARGIN * units
+    return (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+            max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
+
+
+def check_spare_room(design, masters, clusters, settings, grid, check):
+    need = settings_number(settings, "spare_free_sites")
+    spans = row_occupancy(design, masters, grid)
+    counts = {}
+    for cluster, members in sorted(clusters.items()):
+        window = spare_window(design, masters, members)
+        counts[cluster] = free_sites(window, design, grid, spans) if window else 0
+    if not counts:
+        check.report("spare free sites", False, "no clusters")
+        return
+    short = sorted(cluster for cluster, count in counts.items() if count < need)
+    fewest = min(counts, key=counts.get)
+    check.report("spare free sites", not short,
+                 f"fewest {counts[fewest]} in cluster {fewest}, {SPARE_WINDOW_MARGIN:g} um around its cells "
+                 f"(need {need:g})" + (f"; short in clusters {', '.join(short[:8])}" if short else ""))
+
+
+def check_spares(design, masters, settings, grid, connections, check):
+    clusters, strays = spare_clusters(design)
+    steps = [("spare count", lambda: check_spare_count(design, clusters, strays, settings, check)),
+             ("spare distance", lambda: check_spare_distance(design, clusters, settings, check)),
+             ("spare inputs", lambda: check_spare_ties(design, masters, clusters, connections, check)),
+             ("spare free sites", lambda: check_spare_room(design, masters, clusters, settings, grid, check))]
+    for name, step in steps:
+        try:
+            step()
+        except ValueError as error:
+            check.report(name, False, str(error))
+
+
+# Decap
+
+def check_decap(design, settings, level, grid, capacitance_path, check):
+    try:
+        needs = settings_pairs(settings, "decap_need")
+        capacitance = read_capacitance(capacitance_path)
+    except ValueError as error:
+        check.report("decap cells", False, str(error))
+        return
+    decaps = [(tile_of(item["location"], grid), item["master"]) for item in design["components"].values()
+              if item["master"].startswith("sg13g2_decap_") and item["location"] is not None]
+    unknown = sorted({master for _, master in decaps} - set(capacitance))
+    check.report("decap cells", not unknown,
+                 f"{len(decaps)} placed, " + ", ".join(f"{master} {value:g} fF" for master, value in capacitance.items())
+                 + (f"; no capacitance for {', '.join(unknown)}" if unknown else ""))
+
+    regions = find_regions(design, level, grid)
+    named = dict(needs)
+    for region in sorted(set(regions) - set(named)):
+        check.report(f"decap {region}", False, "no need in decap_need")
+    for region, need in needs:
+        if region not in regions:
+            check.report(f"decap {region}", False, f"no such region at {level} (regions {', '.join(regions)})")
+            continue
+        tiles = regions[region]
+        area = reach(tiles)
+        cells = [master for tile, master in decaps if tile in area]
+        total = sum(capacitance.get(master, 0.0) for master in cells) / 1000.0
+        check.report(f"decap {region}", bool(tiles) and not unknown and total >= need,
+                     f"{len(tiles)} tiles, {len(cells)} decap cells, {total:.1f} pF (need {need:g} pF)")
+
+
+def load_layout(arguments, check):
+    """LEF masters, routing layers and vias, and the DEF, or None once a missing file is reported."""
     if not os.path.exists(arguments.def_file):
-        check.report("DEF", False, "missing")
-        return check.failed
+        check.report("DEF", False, f"{arguments.def_file} missing")
+        return None
     masters, routing_layers, vias = {}, [], {}
     for path in CELL_LEFS + arguments.lef:
         if not os.path.exists(path):
             check.report("LEF", False, f"{path} missing")
-            return check.failed
+            return None
         read_lef(path, masters, routing_layers, vias)
 
     # Take the fixed vias of the place-and-route platform's technology LEF too
     if os.path.exists(PLATFORM_LEF):
         read_lef(PLATFORM_LEF, {}, routing_layers, vias)
+    return masters, routing_layers, vias, read_def(arguments.def_file)
+
+
+def run(arguments):
+    check = Check()
+    print(f"check_floorplan: {arguments.def_file} as {arguments.level}", flush=True)
+    loaded = load_layout(arguments, check)
+    if loaded is None:
+        return check.failed
+    masters, routing_layers, vias, design = loaded
     limits = tomllib.load(open(os.path.join(arguments.root, "signoff", f"{arguments.level}.limits.toml"), "rb"))
-    design = read_def(arguments.def_file)
     unknown = sorted({item["master"] for item in design["components"].values()} - set(masters))
     check.report("masters", not unknown, f"{len(design['components'])} instances"
                  + (f"; no LEF for {', '.join(unknown)}" if unknown else ""))
+    try:
+        settings = read_settings(os.path.join(arguments.root, "flow", arguments.level, "settings.tcl"))
+    except ValueError as error:
+        check.report("settings", False, str(error))
+        print(f"check_floorplan: {len(check.failed)} failed", flush=True)
+        return check.failed
     if arguments.level == "cnr_top":
-        settings = read_settings(os.path.join(arguments.root, "flow", "cnr_top", "settings.tcl"))
         check_top(design, settings, masters, routing_layers, check)
         chain_count = 4 * (int(settings["engine_count"]) + 1)
     else:
         chain_count = 4
     check_chains(design, masters, chain_count, check)
     check_layers(design, limits["routing"]["top_layer"], routing_layers, vias, check)
+
+    # Spares and decap
+    connections = connectivity(design, masters)
+    check_inputs(design, masters, connections, check)
+    try:
+        grid = layout_grid(design)
+    except ValueError as error:
+        check.report("rows", False, str(error))
+        grid = None
+    if grid is not None:
+        check_spares(design, masters, settings, grid, connections, check)
+        check_decap(design, settings, arguments.level, grid, capacitance_file(arguments), check)
     print(f"check_floorplan: {len(check.failed)} failed", flush=True)
     return check.failed
 
 
+def capacitance_file(arguments):
+    return os.path.join(arguments.root, "flow", "common", "decap_cells.tcl")
+
+
 # Test mode
+
+def edit_components(text, drop=(), moves=None, extra=()):
+    """Copy of a DEF without some instances and their connections, with others moved and more added."""
+    moves = moves or {}
+    match = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    lines = []
+    for line in match.group(1).splitlines():
+        name = line.split()[1] if line.strip().startswith("-") else None
+        if name in drop:
+            continue
+        if name in moves:
+            dx, dy = moves[name]
+            line = re.sub(r"(\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)",
+                          lambda place: f"{place.group(1)}{int(place.group(2)) + dx} {int(place.group(3)) + dy}", line)
+        lines.append(line)
+    lines.extend(extra)
+    count = sum(1 for line in lines if line.strip().startswith("-"))
+    text = text[:match.start()] + f"COMPONENTS {count} ;\n" + "\n".join(lines) + "\n" + text[match.end(1):]
+    if drop:
+        nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+        kept = re.sub(r" \( (\S+) (\S+) \)", lambda pair: "" if pair.group(1) in drop else pair.group(0), nets.group(1))
+        text = text[:nets.start(1)] + kept + text[nets.end(1):]
+    return text
+
+
+def move_connection(text, instance, pin, net):
+    """Copy of a DEF with one instance pin taken off its net and put on another."""
+    start = re.search(r"^NETS \d+ ;", text, re.M).end()
+    token = f" ( {instance} {pin} )"
+    at = text.index(token, start)
+    text = text[:at] + text[at + len(token):]
+    header = re.compile(rf"^\s*- {re.escape(net)}(?= )", re.M).search(text, start)
+    return text[:header.end()] + token + text[header.end():]
+
+
+def spare_cases(arguments):
+    """Changes that break the spare and decap targets, found from the layout and its settings."""
+    check = Check()
+    loaded = load_layout(arguments, check)
+    settings = read_settings(os.path.join(arguments.root, "flow", arguments.level, "settings.tcl"))
+    if loaded is None:
+        return []
+    masters, _, _, design = loaded
+    components = design["components"]
+    units = design["units"]
+    grid = layout_grid(design)
+    clusters, _ = spare_clusters(design)
+    net_of, _ = connectivity(design, masters)
+    spares = sorted(name for members in clusters.values() for name in members["cells"].values())
+    registers = sorted(name for name, item in components.items()
+                       if item["location"] is not None and is_register(name, item["master"]))
+
+    def remove_spare(text):
+        return edit_components(text, drop={spares[0]}) if spares else text
+
+    # Stack the cluster that some register needs most onto that register's next nearest cluster
+    def move_cluster(text):
+        positions = {cluster: cluster_position(design, members) for cluster, members in clusters.items()}
+        positions = {cluster: position for cluster, position in positions.items() if position is not None}
+        if len(positions) < 2 or not registers:
+            return text
+        worst = None
+        for name in registers:
+            x, y = components[name]["location"]
+            nearest = sorted((abs(x - px) + abs(y - py), cluster) for cluster, (px, py) in positions.items())[:2]
+            if worst is None or nearest[1][0] > worst[0]:
+                worst = (nearest[1][0], nearest[0][1], nearest[1][1])
+        _, moved, target = worst
+        dx = int(round(positions[target][0] - positions[moved][0]))
+        dy = int(round(positions[target][1] - positions[moved][1]))
+        members = clusters[moved]
+        return edit_components(text, moves={name: (dx, dy) for name in
+                                            list(members["cells"].values()) + list(members["ties"].values())})
+
+    def untie_input(text):
+        for name in spares:
+            master = masters.get(components[name]["master"])
+            pins = [pin for pin in input_pins(master) if (name, pin) in net_of] if master else []
+            if pins and not components[name]["master"].startswith("sg13g2_sdf") and registers:
+                signal = net_of.get((registers[0], "Q"))
+                return move_connection(text, name, pins[0], signal) if signal else text
+        return text
+
+    # Cover every site of the first cluster's window with decap cells
+    def fill_window(text):
+        if not clusters:
+            return text
+        window = spare_window(design, masters, clusters[min(clusters)])
+        width = int(round(masters["sg13g2_decap_8"][0] * units))
+        extra = []
+        for x, y, count, step in design["rows"]:
+            if y < window[1] or y + grid["row"] > window[3]:
+                continue
+            start = max(x, window[0] - width)
+            while start < min(x + count * step, window[2]):
+                extra.append(f"    - self_test_fill_{len(extra)} sg13g2_decap_8 + PLACED ( {int(start)} {int(y)} ) N ;")
+                start += width
+        return edit_components(text, extra=extra)
+
+    # Take every decap cell out of the first region that has tiles
+    regions = find_regions(design, arguments.level, grid)
+    region = next((name for name, _ in settings_pairs(settings, "decap_need") if regions.get(name)), None)
+
+    def remove_decap(text):
+        if region is None:
+            return text
+        area = reach(regions[region])
+        return edit_components(text, drop={name for name, item in components.items()
+                                           if item["master"].startswith("sg13g2_decap_") and item["location"]
+                                           and tile_of(item["location"], grid) in area})
+
+    return [("a spare removed", remove_spare, "spare count"),
+            ("a cluster moved off its registers", move_cluster, "spare distance"),
+            ("a spare input untied", untie_input, "spare inputs"),
+            ("a cluster's window filled", fill_window, "spare free sites"),
+            (f"the decap of region {region} removed", remove_decap, f"decap {region}")]
+
 
 def self_test(arguments):
     """Run the check on the DEF, then on copies that each break one target."""
@@ -554,17 +1127,30 @@ def self_test(arguments):
                       r"\1 + ROUTED TopMetal1 ( 1000 1000 ) ( 1000 5000 )\2", text, count=1)
 
     def break_chain(text):
-        return re.sub(r"\( PIN scan_out\[9\] \)", "", text, count=1)
+        last = max(int(bit) for bit in re.findall(r"\( PIN scan_out\[(\d+)\] \)", text))
+        return text.replace(f"( PIN scan_out[{last}] )", "", 1)
 
-    cases = [("a moved pin", move_pin, "pin edges"), ("an upright bank", unturn_bank, "macro orientation"),
-             ("a cell in the keep-out", cell_in_keepout, "keep-out cells"),
-             ("a signal wire on TopMetal1", wire_on_top_metal, "routing layers"),
-             ("a broken scan chain", break_chain, "scan chains")]
+    cases = [("a broken scan chain", break_chain, "scan chains")]
+    if arguments.level == "cnr_top":
+        cases = [("a moved pin", move_pin, "pin edges"), ("an upright bank", unturn_bank, "macro orientation"),
+                 ("a cell in the keep-out", cell_in_keepout, "keep-out cells"),
+                 ("a signal wire on TopMetal1", wire_on_top_metal, "routing layers")] + cases
+    print("self-test: finding the spares and decap regions", flush=True)
+    try:
+        cases += spare_cases(arguments)
+    except ValueError as error:
+        print(f"self-test: FAIL, could not make the spare and decap cases: {error}", flush=True)
+        failures += 1
     folder = tempfile.mkdtemp(prefix="check_floorplan_")
     try:
         for label, change, expected in cases:
             print(f"self-test: a copy with {label}, expecting '{expected}' to fail", flush=True)
-            changed = change(original)
+            try:
+                changed = change(original)
+            except (AttributeError, KeyError, ValueError) as error:
+                print(f"self-test: FAIL, could not make the copy with {label}: {error!r}", flush=True)
+                failures += 1
+                continue
             if changed == original:
                 print(f"self-test: FAIL, could not make the copy with {label}", flush=True)
                 failures += 1
@@ -584,7 +1170,7 @@ def self_test(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan, scan, spare and decap targets.")
     parser.add_argument("def_file", nargs="?", default="build/cnr_top/place.def")
     parser.add_argument("--level", choices=["cnr_top", "cnr_engine"], default="cnr_top")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
