@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check."""
+"""Floorplan, scan, spare and decap check."""
 
 import argparse
 import bisect
@@ -979,6 +979,103 @@ def capacitance_file(arguments):
     return os.path.join(arguments.root, "flow", "common", "decap_cells.tcl")
 
 
+# Plan mode
+
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+SUPPLY_VOLTAGE = 1.2
+CLOCK_FREQUENCY = 130e6
+# The decap must hold each clock edge's charge within a droop of 7% of the supply
+SUPPLY_DROOP = 0.084
+
+
+def read_power(path):
+    """Dynamic power (internal and switching) of each instance, by its name without DEF escapes."""
+    power = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != POWER_COLUMNS:
+            raise ValueError(f"{path} has the columns {' '.join(header)}, not {' '.join(POWER_COLUMNS)}")
+        for line_number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                internal, switching, _, _ = (float(value) for value in fields[2:])
+            except ValueError:
+                fields = []
+            if len(fields) != len(POWER_COLUMNS):
+                raise ValueError(f"{path} line {line_number} does not parse: '{line.strip()}'")
+            power[fields[0]] = (fields[1], internal + switching)
+    return power
+
+
+def plan(arguments):
+    check = Check()
+    print(f"check_floorplan: region figures of {arguments.def_file} as {arguments.level} from {arguments.plan}",
+          flush=True)
+    loaded = load_layout(arguments, check)
+    if loaded is None:
+        return 1
+    masters, _, _, design = loaded
+    try:
+        power = read_power(arguments.plan)
+        grid = layout_grid(design)
+    except (OSError, ValueError) as error:
+        check.report("plan inputs", False, str(error))
+        return 1
+    components = design["components"]
+
+    # Match the power table to the layout
+    names = {plain(name): name for name in components}
+    missing = sorted(set(names) - set(power))
+    extra = sorted(set(power) - set(names))
+    other = sorted(name for name, (cell, _) in power.items() if name in names and components[names[name]]["master"] != cell)
+    problems = [f"{len(missing)} instances of the DEF missing"] if missing else []
+    problems += [f"{len(extra)} instances not in the DEF"] if extra else []
+    problems += [f"{len(other)} of another cell"] if other else []
+    check.report("power table", not problems, f"{len(power)} instances"
+                 + (f"; {', '.join(problems)}, such as {(missing + extra + other)[0]}" if problems else ", as in the DEF"))
+    if problems:
+        return 1
+
+    # Add up each region
+    tiles_of = {name: tile_of(item["location"], grid) for name, item in components.items()
+                if item["location"] is not None}
+    regions = find_regions(design, arguments.level, grid)
+    print(f"{'region':<12} {'tiles':>5} {'dynamic mW':>10} {'clock mW':>8} {'charge pC':>9} {'need pF':>8} "
+          f"{'filler um2':>10} {'reach tiles':>11} {'reach filler um2':>16}", flush=True)
+    for region, tiles in regions.items():
+        area = reach(tiles)
+        dynamic = clock = filler = reach_filler = 0.0
+        for name, tile in tiles_of.items():
+            master = components[name]["master"]
+            if master.startswith("sg13g2_fill") and tile in area:
+                width, height, _ = masters[master]
+                reach_filler += width * height
+                filler += width * height if tile in tiles else 0.0
+            if tile not in tiles or not master.startswith("sg13g2_"):
+                continue
+            watts = power[plain(name)][1]
+            dynamic += watts
+            if plain(name).startswith("clkbuf_") or master.startswith("sg13g2_slgcp_"):
+                clock += watts
+        charge = clock / (SUPPLY_VOLTAGE * CLOCK_FREQUENCY)
+        print(f"{region:<12} {len(tiles):>5} {1e3 * dynamic:>10.2f} {1e3 * clock:>8.2f} {1e12 * charge:>9.2f} "
+              f"{1e12 * charge / SUPPLY_DROOP:>8.1f} {filler:>10.0f} {len(area):>11} {reach_filler:>16.0f}", flush=True)
+        if not tiles:
+            check.report(f"region {region}", False, "no tiles")
+
+    # Sum the whole layout
+    cells = [name for name in tiles_of if components[name]["master"].startswith("sg13g2_")]
+    dynamic = sum(power[plain(name)][1] for name in cells)
+    clock = sum(power[plain(name)][1] for name in cells
+                if plain(name).startswith("clkbuf_") or components[name]["master"].startswith("sg13g2_slgcp_"))
+    macros = sum(watts for name, (cell, watts) in power.items() if not cell.startswith("sg13g2_"))
+    print(f"note  whole layout: cells {1e3 * dynamic:.2f} mW dynamic, of which the clock network {1e3 * clock:.2f} mW, "
+          f"macros {1e3 * macros:.2f} mW, not counted in the regions; tiles of {grid['tile_width'] / design['units']:g} "
+          f"by {grid['tile_height'] / design['units']:g} um", flush=True)
+    print(f"check_floorplan: {len(check.failed)} failed", flush=True)
+    return len(check.failed)
+
+
 # Test mode
 
 def edit_components(text, drop=(), moves=None, extra=()):
@@ -1176,10 +1273,16 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--root", default=".", help="root of the checkout")
     parser.add_argument("--self-test", action="store_true", help="also check broken copies of the DEF")
+    parser.add_argument("--plan", metavar="POWER_TSV", help="print the decap regions' figures from a power table")
     arguments = parser.parse_args()
     if arguments.level == "cnr_top" and not arguments.lef:
         arguments.lef = [os.path.join(arguments.root, "build", "cnr_engine", "views", "cnr_engine.lef")]
-    failures = self_test(arguments) if arguments.self_test else len(run(arguments))
+    if arguments.plan:
+        failures = plan(arguments)
+    elif arguments.self_test:
+        failures = self_test(arguments)
+    else:
+        failures = len(run(arguments))
     sys.exit(1 if failures else 0)
 
 
