@@ -48,6 +48,11 @@ set spare_max_distance 170.0
 # Sites kept free beside each cluster for an ECO's buffers
 set spare_free_sites 40
 
+# Decap
+# Need of each region in pF, met by the decap cells in its tiles and their
+# neighbours (Baryte-CNR specification, Decap)
+set decap_need {regfile 130.0 butterfly 154.8 clock_gates 103.0}
+
 # Clock tree
 # Leaves drive eight pins at most, as Liberty's fanout limit asks. The skew
 # bound keeps the tree builder from trading skew for slack, which would move

@@ -148,6 +148,11 @@ set spare_max_distance 260.0
 # Sites kept free beside each cluster for an ECO's buffers
 set spare_free_sites 40
 
+# Decap
+# Need of each region in pF, met by the decap cells in its tiles and their
+# neighbours (Baryte-CNR specification, Decap)
+set decap_need {logic 335.4 clock_gates 95.1}
+
 # Clock
 #
 # The nine macros are clocked from an early branch of the tree, about
