@@ -165,9 +165,24 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/stamps/gds.sum
 		2>&1 | tee $(BUILD_ROOT)/$*/logs/gds.log
 	$(call finish,$<,$@)
 
-# Abstract and timing views of the routed level, one corner a session
-$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/eco.odb flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
-	$(call stamp,$(ENGINE_VIEW_FILES),$(BUILD_ROOT)/$*/eco.spef)
+# Parasitics of the routed engine at each corner, from one extraction
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ENGINE_PARASITICS := $(BUILD_ROOT)/cnr_engine/parasitics
+ENGINE_SPEFS := $(ENGINE_PARASITICS)/cnr_engine_slow.spef $(ENGINE_PARASITICS)/cnr_engine_typ.spef \
+	$(ENGINE_PARASITICS)/cnr_engine_fast.spef
+$(BUILD_ROOT)/%/stamps/parasitics.sum: $(BUILD_ROOT)/%/eco.odb flow/common/corner_parasitics.tcl flow/common/kit.tcl \
+	$(EXTRACTION_RULES) FORCE
+	$(call stamp,$(ENGINE_SPEFS))
+$(ENGINE_PARASITICS)/cnr_engine_slow.spef: $(BUILD_ROOT)/cnr_engine/stamps/parasitics.sum
+	$(call unfinish,$<,$(ENGINE_SPEFS))
+	$(call layout,cnr_engine,flow/common/corner_parasitics.tcl)
+	$(call finish,$<,$(ENGINE_SPEFS))
+
+# Abstract and timing views of the routed level, one corner a session, each
+# from that corner's parasitics
+$(BUILD_ROOT)/%/stamps/views.sum: $(BUILD_ROOT)/%/eco.odb $(ENGINE_PARASITICS)/cnr_engine_slow.spef \
+	flow/common/abstract.tcl flow/common/timing_model.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ENGINE_VIEW_FILES),$(filter-out $(firstword $(ENGINE_SPEFS)),$(ENGINE_SPEFS)))
 $(ENGINE_VIEWS)/cnr_engine.lef: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
 	$(call unfinish,$<,$@)
 	$(call layout,cnr_engine,flow/common/abstract.tcl)

@@ -26,7 +26,9 @@
 #   route       cts.odb             -> BUILD_DIR/route.odb, route.def, route.spef
 #   eco         route.odb           -> BUILD_DIR/eco.odb, eco.def, eco.spef
 #   gds         eco.def             -> BUILD_DIR/final.gds (KLayout, flow/common/gds.py)
-#   views       eco.odb             -> BUILD_DIR/views/LEVEL.lef, LEVEL_slow.lib, LEVEL_typ.lib,
+#   parasitics  eco.odb             -> BUILD_DIR/parasitics/LEVEL_slow.spef, LEVEL_typ.spef,
+#                                      LEVEL_fast.spef
+#   views       eco.odb, parasitics -> BUILD_DIR/views/LEVEL.lef, LEVEL_slow.lib, LEVEL_typ.lib,
 #                                      LEVEL_fast.lib
 #   netlist     STAGE.odb           -> BUILD_DIR/STAGE.v, STAGE_functional.v (no scan outputs)
 #
