@@ -134,6 +134,12 @@ check-clock-tree-self-test:
 flat_timing = python3 scripts/check_flat_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
 	--known-warning LPN-0068 $(1)
 
+# Hierarchical against flat timing of the top's crossings into the engines
+# $(1) is the comparison's arguments. It starts each timer session with this
+# command line, and its sessions too link without LEF (LPN-0068).
+hier_timing = python3 scripts/compare_hier_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
+	--known-warning LPN-0068 $(1)
+
 .DEFAULT_GOAL :=
 
 # Hand-off view check in the router
