@@ -283,6 +283,19 @@ flat_runs = --top-run $(FLAT_TOP_RUN) --block cnr_engine=$(FLAT_ENGINE_RUN) --wo
 check-flat-timing:
 	$(call flat_timing,$(flat_runs))
 
+# Hierarchical against flat timing of the crossings into and out of the
+# engines, from the same sign-off runs and the engine's views
+HIER_VIEWS ?= $(ENGINE_VIEWS)
+HIER_TIMING_OUT ?= $(CHECKS_DIR)/hier_timing
+hier_runs = --top-run $(FLAT_TOP_RUN) --block cnr_engine=$(FLAT_ENGINE_RUN) --views $(HIER_VIEWS) --out $(HIER_TIMING_OUT)
+
+.PHONY: compare-hier-timing compare-hier-timing-self-test
+compare-hier-timing:
+	$(call hier_timing,$(hier_runs))
+
+compare-hier-timing-self-test:
+	$(call hier_timing,--self-test $(hier_runs))
+
 # Run every check, and fail if any fails
 checks:
 	@status=0; \
