@@ -523,8 +523,8 @@ The kit gives the SRAMs' fast Liberty at -55 C, while the cells' is at
 The SPEF of each corner is the extraction with the kit's nominal rules, with
 the capacitance unit scaled by 1.12 (slow) or 0.88 (fast), which is how the
 block's sign-off times those corners. Resistance stays nominal. Inside the
-top's Liberty, the engines are timed by their own views, which were written
-from the engine's nominal extraction.
+top's Liberty, the engines are timed by their own views, each written from
+the engine's extraction scaled in the same way to its corner.
 
 Two settings of your session decide whether the Liberty reproduces the
 block's own figures. Propagate the chip's clock, because an ideal clock is

@@ -57,3 +57,5 @@ before any repair. Records of the runs that decided something:
   sign-off from a clean checkout, its release run and its DRC with the
   kit's extra rules.
 - Flat timing of runs T6 and T10.
+- Engine views at each corner, and hierarchical against flat timing of the
+  engine crossings, on the layouts of release 1.2.
