@@ -329,8 +329,8 @@ antenna-strict: $(BUILD_ROOT)/$(LEVEL)/final.gds
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	@if cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc || ! grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc; then \
 		echo "antenna-strict: the kit's deck no longer takes the changes"; exit 1; fi
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD_ROOT)/$(LEVEL)/final.gds -rd topcell=$(call level_top,$(LEVEL)) \
-		-rd report=$(ANTENNA_DIR)/antenna.lyrdb 2>&1 | tee $(ANTENNA_DIR)/antenna.log
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(BUILD_ROOT)/$(LEVEL)/final.gds) \
+		-rd topcell=$(call level_top,$(LEVEL)) -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) 2>&1 | tee $(ANTENNA_DIR)/antenna.log
 	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { echo "antenna-strict: no report"; exit 1; }
 	@markers=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb || true); \
 	echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"; \
