@@ -91,7 +91,7 @@ endef
 VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/common/picture.tcl flow/common/netlist.tcl
 LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/figures.tcl \
 	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/antenna_repair.tcl \
-	flow/common/wire_rc.tcl
+	flow/common/wire_rc.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
 ECO_SCRIPTS := flow/common/functional_eco.tcl
 COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE

@@ -55,6 +55,25 @@ set antenna_ratio_margin 10
 set antenna_rounds 3
 set antenna_guard_blocks {}
 
+# Decap
+# Decap goes in before global routing, region by region. The core is cut
+# into tiles of decap_tile_sites by decap_tile_rows from its lower-left
+# corner, and a region is a set of tiles: those whose unit (the one with the
+# most registers there) matches, or those that hold a cell of the master
+# named. A region's decap is all decap in its tiles and their neighbours.
+# decap_need is in pF, and insertion aims decap_margin above it, so that a
+# small shift of the region's tiles still meets the need.
+set decap_tile_sites 80
+set decap_tile_rows 10
+set decap_margin 1.10
+set decap_spare_halo 10.0
+set decap_regions {
+    regfile {unit u_regfile}
+    butterfly {unit u_butterfly}
+    clock_gates {cell sg13g2_slgcp_1}
+}
+set decap_need {regfile 133 butterfly 146 clock_gates 102}
+
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's
 # nominal rules that the flow uses, which cost a weakly driven path up to

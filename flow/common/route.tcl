@@ -25,6 +25,13 @@ detailed_placement
 check_placement
 global_connect
 
+# Place decap by region
+# Decap goes in ahead of the router, which then keeps its wires clear of the
+# cells' Metal1. Decap placed into the gaps after routing breaks M1.b.
+source flow/common/decap.tcl
+global_connect
+check_placement
+
 # Route globally and stop on overflow
 # A detailed route over an overflowing global route does not converge, so
 # the congestion report is kept and the stage ends here.
