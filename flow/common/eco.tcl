@@ -6,6 +6,7 @@ source flow/$level/settings.tcl
 source flow/common/figures.tcl
 source flow/common/wire_rc.tcl
 source flow/common/antenna_repair.tcl
+source flow/common/decap_cells.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -25,6 +26,19 @@ set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Note the place of every decap cell
+proc decap_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::decap_capacitance [[$inst getMaster] getName]]} {
+            lappend places [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    lsort $places
+}
+set decap_before [decap_places]
+puts "eco: [llength $decap_before] decap cells"
 
 # Time the routed wires at both corners
 extract_parasitics -ext_model_file $extraction_rules
@@ -61,8 +75,19 @@ if {$setup_misses || $hold_misses || $limit_misses} {
         }
     }
 
+    # Take out the filler and keep the decap
+    # remove_fillers would take every spacer cell that is not LOCKED, and the
+    # kit's decap cells are spacers too, so only the fill masters go.
+    set fillers 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+            incr fillers
+        }
+    }
+    puts "eco: $fillers fill cells removed"
+
     # Repair inside an incremental global route
-    remove_fillers
     global_route -start_incremental
     if {$limit_misses} {
         repair_design
@@ -105,6 +130,11 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     read_spef $build/eco.spef
 } else {
     puts "eco: nothing to repair"
+}
+
+# Stop if a decap cell was moved, removed or added
+if {[decap_places] ne $decap_before} {
+    error "eco: the decap cells differ from those of the routed database"
 }
 
 # Count the router's violations on the final wires
