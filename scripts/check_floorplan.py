@@ -308,7 +308,7 @@ def check_top(design, settings, masters, routing_layers, check):
                  f"x {engine_count}, SRAM {sram_area:.0f} um2, core outside the keep-out {core_area:.0f} um2")
     placed = sum(masters[item["master"]][0] * masters[item["master"]][1] for item in components.values()
                  if item["master"] in masters and item["master"].startswith("sg13g2_")
-                 and not item["master"].startswith("sg13g2_fill"))
+                 and not item["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     placed_utilization = (placed + engine_count * number(settings, "cell_area_engine") + sram_area) / core_area
     print(f"note  placed top cells {placed:.0f} um2, {100 * placed_utilization:.2f}% at the outline with them", flush=True)
 
