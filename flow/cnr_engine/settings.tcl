@@ -48,11 +48,6 @@ set spare_max_distance 170.0
 # Sites kept free beside each cluster for an ECO's buffers
 set spare_free_sites 40
 
-# Decap
-# Need of each region in pF, met by the decap cells in its tiles and their
-# neighbours (Baryte-CNR specification, Decap)
-set decap_need {regfile 130.0 butterfly 154.8 clock_gates 103.0}
-
 # Clock tree
 # Leaves drive eight pins at most, as Liberty's fanout limit asks. The skew
 # bound keeps the tree builder from trading skew for slack, which would move
@@ -79,6 +74,25 @@ set route_end_iteration 64
 set antenna_ratio_margin 10
 set antenna_rounds 3
 set antenna_guard_blocks {}
+
+# Decap
+# Decap goes in before global routing, region by region. The core is cut
+# into tiles of decap_tile_sites by decap_tile_rows from its lower-left
+# corner, and a region is a set of tiles: those whose unit (the one with the
+# most registers there) matches, or those that hold a cell of the master
+# named. A region's decap is all decap in its tiles and their neighbours.
+# decap_need is in pF, and insertion aims decap_margin above it, so that a
+# small shift of the region's tiles still meets the need.
+set decap_tile_sites 80
+set decap_tile_rows 10
+set decap_margin 1.10
+set decap_spare_halo 10.0
+set decap_regions {
+    regfile {unit u_regfile}
+    butterfly {unit u_butterfly}
+    clock_gates {cell sg13g2_slgcp_1}
+}
+set decap_need {regfile 130.0 butterfly 154.8 clock_gates 103.0}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's
