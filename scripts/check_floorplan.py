@@ -984,7 +984,11 @@ def capacitance_file(arguments):
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SUPPLY_VOLTAGE = 1.2
 CLOCK_FREQUENCY = 130e6
-# The decap must hold each clock edge's charge within a droop of 7% of the supply
+# The decap must hold each clock edge's charge within a droop of 7% of the
+# supply at the slow corner, where the same switched capacitance moves
+# 1.08 / 1.2 of the typical corner's charge, and the decap is counted at its
+# slow-corner value.
+SLOW_VOLTAGE = 1.08
 SUPPLY_DROOP = 0.084
 
 
@@ -1040,7 +1044,7 @@ def plan(arguments):
     tiles_of = {name: tile_of(item["location"], grid) for name, item in components.items()
                 if item["location"] is not None}
     regions = find_regions(design, arguments.level, grid)
-    print(f"{'region':<12} {'tiles':>5} {'dynamic mW':>10} {'clock mW':>8} {'charge pC':>9} {'need pF':>8} "
+    print(f"{'region':<12} {'tiles':>5} {'dynamic mW':>10} {'clock mW':>8} {'slow pC':>9} {'need pF':>8} "
           f"{'filler um2':>10} {'reach tiles':>11} {'reach filler um2':>16}", flush=True)
     for region, tiles in regions.items():
         area = reach(tiles)
@@ -1057,7 +1061,7 @@ def plan(arguments):
             dynamic += watts
             if plain(name).startswith("clkbuf_") or master.startswith("sg13g2_slgcp_"):
                 clock += watts
-        charge = clock / (SUPPLY_VOLTAGE * CLOCK_FREQUENCY)
+        charge = clock / (SUPPLY_VOLTAGE * CLOCK_FREQUENCY) * SLOW_VOLTAGE / SUPPLY_VOLTAGE
         print(f"{region:<12} {len(tiles):>5} {1e3 * dynamic:>10.2f} {1e3 * clock:>8.2f} {1e12 * charge:>9.2f} "
               f"{1e12 * charge / SUPPLY_DROOP:>8.1f} {filler:>10.0f} {len(area):>11} {reach_filler:>16.0f}", flush=True)
         if not tiles:

@@ -87,12 +87,14 @@ set decap_tile_sites 80
 set decap_tile_rows 10
 set decap_margin 1.10
 set decap_spare_halo 10.0
+# The butterfly goes first, because its own tiles are the fullest and its
+# reach shares free sites with the register file's.
 set decap_regions {
-    regfile {unit u_regfile}
     butterfly {unit u_butterfly}
     clock_gates {cell sg13g2_slgcp_1}
+    regfile {unit u_regfile}
 }
-set decap_need {regfile 130.0 butterfly 154.8 clock_gates 103.0}
+set decap_need {regfile 117.0 butterfly 139.3 clock_gates 92.7}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's

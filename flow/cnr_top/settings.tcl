@@ -142,7 +142,7 @@ set spare_cluster_rows 3
 set spare_columns 12
 set spare_rows 8
 set spare_occupied_only 1
-set spare_clusters 37
+set spare_clusters 38
 set spare_max_distance 260.0
 
 # Sites kept free beside each cluster for an ECO's buffers
@@ -228,7 +228,7 @@ set decap_regions {
     logic {unit *}
     clock_gates {cell sg13g2_slgcp_1}
 }
-set decap_need {logic 335.4 clock_gates 95.1}
+set decap_need {logic 301.9 clock_gates 85.6}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's

@@ -88,9 +88,11 @@ foreach {region rule} $decap_regions {
 
 # Find the spare clusters' windows
 # A window is the box around a cluster's spare cells (spare_c<cluster>_<n>)
-# and the tie cells on their inputs, grown by decap_spare_halo. Decap stays
-# out of every window, which keeps the free sites that an ECO's buffers need
-# beside the spares.
+# and the tie cells on their inputs, grown by decap_spare_halo to the east
+# and west. Decap stays out of it, which keeps the free sites that an ECO's
+# buffers need on the cluster's own rows. The rows above and below take
+# decap where the cluster's rows have room enough, since the butterfly's
+# reach needs nearly every free site.
 set halo [expr {round($decap_spare_halo * [$block getDbUnitsPerMicron])}]
 set clusters [dict create]
 foreach inst [$block getInsts] {
@@ -120,12 +122,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set windows {}
-dict for {cluster box} $clusters {
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-}
-puts "decap: [dict size $clusters] spare clusters, their windows kept free of decap"
 
 # Mark the taken stretches of each row
 # Placed cells, macros, hard placement blockages and the spare windows take
@@ -152,9 +148,54 @@ foreach blockage [$block getBlockages] {
         take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
-foreach window $windows {
-    take {*}$window
+# Count the free sites of a box, by row
+proc free_sites {x0 y0 x1 y1} {
+    global taken core_y row_height site_width
+    set count 0
+    set first [expr {max(0, ($y0 - $core_y) / $row_height)}]
+    set last [expr {($y1 - $core_y + $row_height - 1) / $row_height - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+        set covered {}
+        if {[info exists taken($row)]} {
+            foreach stretch [lsort -integer -index 0 $taken($row)] {
+                lassign $stretch from to
+                set from [expr {max($from, $x0)}]
+                set to [expr {min($to, $x1)}]
+                if {$from >= $to} {
+                    continue
+                }
+                if {[llength $covered] && $from <= [lindex $covered end 1]} {
+                    lset covered end 1 [expr {max($to, [lindex $covered end 1])}]
+                } else {
+                    lappend covered [list $from $to]
+                }
+            }
+        }
+        set used 0
+        foreach stretch $covered {
+            incr used [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+        }
+        incr count [expr {($x1 - $x0 - $used) / $site_width}]
+    }
+    return $count
 }
+
+# Keep each window free
+# A cluster whose own rows hold less than 1.25 times spare_free_sites free
+# sites keeps the rows above and below free too.
+set widened 0
+dict for {cluster box} $clusters {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $halo}]
+    set x1 [expr {$x1 + $halo}]
+    if {[free_sites $x0 $y0 $x1 $y1] < 1.25 * $spare_free_sites} {
+        take $x0 [expr {$y0 - $halo}] $x1 [expr {$y1 + $halo}]
+        incr widened
+    } else {
+        take $x0 $y0 $x1 $y1
+    }
+}
+puts "decap: [dict size $clusters] spare clusters, their windows kept free of decap, $widened of them above and below too"
 
 # Cut the free stretches into slots, decap_8 first
 # Every slot starts on a site of its row and belongs to the tile of its
