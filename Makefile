@@ -358,6 +358,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory compare-hier-timing || status=1; \
 	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \

@@ -66,6 +66,8 @@ step parasitics_top verdict PARTIAL signoff run signoff/cnr_top.toml --only para
 flat_runs="FLAT_TOP_RUN=build/signoff/cnr_top.parasitics FLAT_ENGINE_RUN=build/signoff/cnr_engine.parasitics"
 step checks make checks $flat_runs
 step checks_self_test make checks-self-test $flat_runs
+step hier_timing make compare-hier-timing $flat_runs
+step hier_timing_self_test make compare-hier-timing-self-test $flat_runs
 step scan_engine make LEVEL=cnr_engine scan-sim
 step scan_top make LEVEL=cnr_top scan-sim
 
