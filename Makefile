@@ -94,7 +94,7 @@ LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl fl
 	flow/common/wire_rc.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
 ECO_SCRIPTS := flow/common/functional_eco.tcl
 COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
-stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
+stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl flow/$$*/pin_places.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 
 # Synthesis

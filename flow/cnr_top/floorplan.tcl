@@ -292,7 +292,7 @@ foreach channel $channels {
     $blockage setSoft
 }
 
-# Place the pins in their edge ranges
+# Place the pins
 source flow/cnr_top/pins.tcl
 
 # Swap flops for scan flops before the grid

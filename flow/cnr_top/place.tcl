@@ -23,9 +23,7 @@ foreach pin [get_pins -of_objects $srams] {
 puts "place: [llength $macro_clocks] macro clock pins [format %.2f $macro_clock_advance] ns early"
 set_clock_latency -$macro_clock_advance $macro_clocks
 
-# First placement, by which the pins and chains are ordered
-global_placement -skip_io -density $place_density
-source flow/cnr_top/pins.tcl
+# First placement, by which the chains are ordered
 global_placement -timing_driven -density $place_density
 
 # Put each SRAM read-data register beside its pin
