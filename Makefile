@@ -318,12 +318,14 @@ checks-self-test: check-netlist-cnr_engine
 # The kit's antenna deck, made stricter, on a level's GDS
 # The kit's deck counts a driver that only a higher metal joins as a diode,
 # so it passes most antennas that a hardened block's edge leaves. The copy
-# counts only real diodes. It takes about 20 minutes at the top, outside CI.
+# counts only real diodes. It takes about 25 minutes at the top, outside CI,
+# and reads the GDS as it stands, so that it can run beside the build.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR = $(BUILD_ROOT)/$(LEVEL)/antenna_strict
 
 .PHONY: antenna-strict
-antenna-strict: $(BUILD_ROOT)/$(LEVEL)/final.gds
+antenna-strict:
+	@test -s $(BUILD_ROOT)/$(LEVEL)/final.gds || { echo "antenna-strict: no GDS, run make LEVEL=$(LEVEL) gds"; exit 1; }
 	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
