@@ -8,7 +8,7 @@ own hazards. Every fault below was shown with a failing case, and the plan
 was fixed before the RTL was written. Rows 18 to 21 come from a second review of
 the plan, whose cases were checked against the design as built. Row 22
 is the change of release 1.1, made after release 1.0 had been handed to
-chip integration. If you change the architecture, review it the same way and
+chip integration, and row 23 the layout of release 1.2. If you change the architecture, review it the same way and
 add the result here.
 
 Severity is serious when the case breaks the function, a target or the
@@ -234,3 +234,22 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
        off, from a random start), the four-state check of block 0 before any
        table load, the model's reset test, and the register write after
        the table load in every case that needs the rotator
+   * - 23
+     - Release 1.1 changed one register and still needed new cells in the
+       base layers, because neither level had a spare cell. Neither level
+       had decap beside its clock network, and the engine's Liberty views at
+       the slow and fast corners came from nominal extraction, which put the
+       top's hold at the engine crossings up to 39 ps on the unsafe side of
+       flat timing.
+     - Minor
+     - Fixed in release 1.2, laid out again from the RTL of release 1.1 with
+       spare clusters and decap at both levels (Baryte-CNR specification,
+       Spare cells and Decap) and each engine view written from the
+       extraction scaled to its corner. The pins, outline and constraints
+       of release 1.1 are kept.
+     - The floorplan check's spare and decap items, each seen to fail in its
+       self-test, the equivalence proofs of both levels, the scan shift
+       simulation through every chain with the spare flops in it, the
+       comparison of hierarchical and flat timing at the crossings, the
+       comparison of the hand-off views with release 1.1's, and runs T15 to
+       T17

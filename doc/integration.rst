@@ -10,21 +10,17 @@ to the range FFT from its east edge, on one 130 MHz clock. The top level
 Baryte-CNR interface, and the sizes are derived in Baryte-CNR specification,
 Sizes and margins.
 
-These notes describe release 1.1, whose only change from release 1.0 is the
-reset value of ``ROTATOR_ENABLE`` (see Start-up). Run T12 gave SIGNOFF PASS
-at the engine, the top of release 1.0 and the top of release 1.1 from a clean
-checkout, and run T13 passed the release bars on the top of release 1.1.
-Release 1.0 was signed off in runs T9 and T10. The ECO of release 1.1
-moved the top's slack by less than 1 ps and its power, static drop and cell
-area by less than 0.01% from T9's, so the figures of T9 below still hold.
-Every
-figure below names the run it comes from, as listed in the runs table of
-Runs. A figure comes from the sign-off command's reports of that run unless
-the text gives it as the layout flow's. The figures of runs T4 and T6 were
-measured again in run T9 on the final layout, which differs from T6's only
-in the layer jumps of the antenna repair, and they moved by at most 8 ps of
-slack and by less than 0.01% elsewhere. The top's setup slack there is
-+1.160 ns.
+These notes describe release 1.2. Its function is that of release 1.1,
+whose only change from release 1.0 is the reset value of
+``ROTATOR_ENABLE`` (see Start-up). Release 1.2 lays out both levels again,
+with spare cells and decap, and keeps the pins, outline and constraints of
+release 1.1, so its GDS replaces release 1.1's in your floorplan (see Views
+and corners). Run T15 gave SIGNOFF PASS at both levels from a clean
+checkout, and run T16 passed the release bars at both. Every figure below
+names the run it comes from, as listed in the runs table of Runs. A figure
+comes from the sign-off command's reports of that run unless the text gives
+it as the layout flow's. Figures of runs T4 to T9 belong to the layouts of
+release 1.0 and are given where release 1.2 was not measured again.
 
 Outline and keep-out
 --------------------
@@ -125,14 +121,14 @@ the workload at the typical corner (1.20 V).
    ==========================  =====  ========  =======  =====  ==========
    Level                       Rail   Drop      mV       Limit  Run
    ==========================  =====  ========  =======  =====  ==========
-   ``cnr_top``                 VDD    0.418%    5.02     2.0%   T6
-   ``cnr_top``                 VSS    0.587%    7.05     2.0%   T6
-   ``cnr_engine``              VDD    0.067%    0.81     1.0%   T4
-   ``cnr_engine``              VSS    0.075%    0.90     1.0%   T4
-   Block, levels added         VDD    0.485%    5.83     3%     T4 and T6
-   Block, levels added         VSS    0.662%    7.95     3%     T4 and T6
-   Left to the chip            VDD    2.515%    30.17           T4 and T6
-   Left to the chip            VSS    2.338%    28.05           T4 and T6
+   ``cnr_top``                 VDD    0.426%    5.11     2.0%   T15
+   ``cnr_top``                 VSS    0.513%    6.15     2.0%   T15
+   ``cnr_engine``              VDD    0.078%    0.93     1.0%   T15
+   ``cnr_engine``              VSS    0.074%    0.88     1.0%   T15
+   Block, levels added         VDD    0.504%    6.04     3%     T15
+   Block, levels added         VSS    0.587%    7.03     3%     T15
+   Left to the chip            VDD    2.496%    29.96           T15
+   Left to the chip            VSS    2.413%    28.97           T15
    ==========================  =====  ========  =======  =====  ==========
 
 The last two rows are the share of the 3% that the block's measured drop
@@ -192,6 +188,13 @@ your registers and the block's comes out of the budgets in Port budgets.
      - 0.559 ns
      - T4
 
+The table gives release 1.0's layout. On release 1.2's (run T15, the
+project's clock-tree check) the mean arrival at the top's registers is
+2.169 ns at the slow corner and 1.001 ns at the fast, with 0.207 ns and
+0.103 ns of skew among them, and an engine's insertion is 1.217 ns and
+0.540 ns. The SRAM clock pins run 1.467 ns (slow) and 0.642 ns (fast)
+ahead of the top's registers.
+
 The nine SRAMs are clocked from a branch of their own, which parts from the
 register tree at the pin and runs about 1.5 ns ahead of it at the slow corner.
 The banks' 6.62 ns clock-to-output leaves no room in the period otherwise,
@@ -200,7 +203,8 @@ the block, and you see it at the pin only as the second buffer. Its figures
 are the flow's, at the clock-tree stage with wires estimated from the
 placement, and are therefore estimates. The sign-off timing of the same run
 covers the SRAM paths with extracted wires. Its worst setup path, +1.161 ns
-at the slow corner, is a ring bank's read (run T6).
+at the slow corner in run T6 and +0.886 ns in run T15, is a ring bank's
+read.
 
 .. table:: SRAM early branch (flow, clock-tree stage)
 
@@ -416,14 +420,15 @@ The chains are stitched by location in the layout. The RTL ties every
    Chains              ``scan_in`` and      Logic                  Flops each    Run
                        ``scan_out`` bits
    ==================  ===================  =====================  ============  ==========
-   4                   0 to 3               ``engines[0]``         1,350         T4, flow
-   4                   4 to 7               ``engines[1]``         1,350         T4, flow
-   4                   8 to 11              the top's own logic    619           T6, flow
+   4                   0 to 3               ``engines[0]``         1,374         T15, flow
+   4                   4 to 7               ``engines[1]``         1,374         T15, flow
+   4                   8 to 11              the top's own logic    638           T15, flow
    ==================  ===================  =====================  ============  ==========
 
-The chains do not invert. There are 13,276 scan flops in all, and a full load
-takes 1,350 shift cycles (54 us at 40 ns). The floorplan check traces all 12
-chains from ``scan_in`` to ``scan_out`` on the layout of run T6.
+The chains do not invert. There are 13,544 scan flops in all, the 268 spare
+flops included, and a full load takes 1,374 shift cycles (55 us at 40 ns).
+The floorplan check traces all 12 chains from ``scan_in`` to ``scan_out``
+on the layout of run T15.
 
 ``scan_en`` is active high and must be held low in functional mode, where the
 block's timing holds it at 0. It fans out through a buffer tree of four
@@ -433,6 +438,72 @@ block, so switch it at the shift period. With ``scan_en`` low, a capture
 cycle is a functional cycle, which functional mode times at 130 MHz. A
 launch from the last shift at 130 MHz is not covered by the block's timing.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a later change in metal. Each
+cluster has the 14 cells of Baryte-CNR specification, Spare cells, with a
+tie cell on the inputs of each, and 40 free sites beside it for a change's
+buffers.
+
+.. table:: Spare clusters
+
+   ==============  ========  ======  ============  ==================================  ======
+   Level           Clusters  Spares  Spare flops   Largest register-to-cluster         Run
+                                                   distance (limit)
+   ==============  ========  ======  ============  ==================================  ======
+   ``cnr_engine``  48        672     96            148.3 um (170 um)                   T15
+   ``cnr_top``     38        532     76            226.4 um (260 um)                   T15
+   ==============  ========  ======  ============  ==================================  ======
+
+Each engine instance holds its own 48 clusters, so the block has 134 in all.
+A spare is named ``spare_c<cluster>_<cell>`` and its tie cells
+``spare_c<cluster>_<cell>_tie`` (``sg13g2_tielo``) and, for a flop,
+``spare_c<cluster>_<cell>_tiehi`` on ``RESET_B``. The logic spares' outputs
+are open.
+
+To use a spare in a metal-only change, take the nearest cluster to the
+logic that changes, move the spare's inputs from its tie to the new nets and
+connect its output. The tie stays in place with its output open. A spare
+flop is already clocked from the tree and stitched into a scan chain, so
+take its D from the new logic, move ``RESET_B`` to the reset net where the
+register needs a reset, and load its Q. The chain keeps its order. The
+floorplan check counts the spares by kind, measures the distance above and
+the free sites, and checks that every spare input is tied, so run it on a
+changed layout to see which spares remain. The block's functional ECO
+scripts place new cells, as release 1.1 did. A mode of them that maps a
+change onto spares is not written yet.
+
+Decap
+-----
+
+Decap stands beside the clock network of each region, sized to hold the
+clock edge's charge within a local droop of 84 mV (Baryte-CNR
+specification, Decap). It is placed before routing, and filler cells fill
+the rest of the rows.
+
+.. table:: Decap by region
+
+   ==============  ===========  ==========  ==========  ======  =====
+   Level           Region       Need (pF)   Placed      Cells   Run
+                                            (pF)
+   ==============  ===========  ==========  ==========  ======  =====
+   ``cnr_engine``  regfile      117.0       128.7       4,235   T15
+   ``cnr_engine``  butterfly    139.3       151.9       5,606   T15
+   ``cnr_engine``  clock_gates  92.7        116.2       4,043   T15
+   ``cnr_top``     logic        301.9       332.1       9,954   T15
+   ``cnr_top``     clock_gates  85.6        152.8       4,591   T15
+   ==============  ===========  ==========  ==========  ======  =====
+
+A region counts every decap cell that it reaches, so regions that overlap
+share cells. An engine holds 8,691 decap cells (248.8 pF) and the top 9,954
+(332.1 pF), 830 pF in the block. The decap counts at the slow corner's capacitance of the kit's cells
+(33.77 fF for ``sg13g2_decap_8``). It holds the clock network's charge only.
+The registers' own charge at the edge and the data logic's charge come
+through the grid, and the block's static drop shows only their average, so
+the chip's own decoupling and supply path must hold the droop at the
+block's pins. No dynamic drop analysis was run on either level.
+
 Power
 -----
 
@@ -440,7 +511,7 @@ The figures are for the testbench's ``workload`` run at the typical corner
 (1.20 V, 25 C) with ``clk`` at 7.69 ns. The run offers a sample in every
 cycle that the block accepts one, so the block works at its own limit of
 1,636 cycles a block rather than at the 1,920 of the decimated ADC rate. The
-run lasts 119.3 us and takes 13.9 uJ (run T6).
+run lasts 119.3 us and takes 14.3 uJ (run T15).
 
 .. list-table:: Power on the workload
    :header-rows: 1
@@ -449,21 +520,24 @@ run lasts 119.3 us and takes 13.9 uJ (run T6).
    * - Part
      - Power
      - Run
-   * - Top's own cells (clock 5.30, sequential 7.61, combinational 5.30 mW)
-     - 18.2 mW
-     - T6
-   * - SRAMs (four transpose banks 6.37, four ring banks 0.87, phase table 1.16 mW)
+   * - Top's own cells (clock 5.48, sequential 8.25, combinational 5.10 mW)
+     - 18.8 mW
+     - T15
+   * - SRAMs
      - 8.39 mW
-     - T6
-   * - Each engine (clock 5.72, sequential 22.81, combinational 16.36 mW)
-     - 44.9 mW
-     - T4
+     - T15
+   * - Each engine (clock 6.52, sequential 23.35, combinational 16.55 mW)
+     - 46.4 mW
+     - T15
    * - Block in all, both engines included
-     - 116.4 mW
-     - T6
+     - 120.1 mW
+     - T15
    * - Supply current at 1.20 V
-     - 97 mA
-     - from T6
+     - 100 mA
+     - from T15
+
+The spare flops, clocked in every cycle, and the leakage of the decap add
+about 1.5 mW an engine against release 1.1 (run T12).
 
 These figures are estimates (see Estimates).
 
@@ -473,13 +547,18 @@ Views and corners
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 routed layouts of both levels. ``make check-views`` times the routed top at
 each corner, reads the views into a trial chip and compares the two, and
-reads each mode's constraints on the hand-off netlist. The views of release
-1.1 come from the ECO's layout of the top and from the engine's layout of
-release 1.0, which the ECO does not touch. Release 1.1 keeps the outline,
-pins, pin order and supplies of release 1.0, so the LEF abstract and the
-chip's floorplan stay as they were, while the GDS, the netlist, the top's
-SPEF and its Liberty change. ``make handoff HANDOFF_BUILD_cnr_top=cnr_top``
-builds the views of release 1.0.
+reads each mode's constraints on the hand-off netlist.
+
+Release 1.2 keeps the outline, pins, pin order, pin shapes, obstructions
+and supplies of release 1.1, so your floorplan and the routes to the block
+stay as they are. Its LEF differs from release 1.1's only in the antenna
+figures of the pins, which follow the new wiring behind them. Its
+constraints hold the same commands, except that the budgets count from the
+register nearest the mean clock arrival of each layout, which the
+constraints name (``spare_c012_13/CLK`` in release 1.2,
+``u_phase_table.word[0]$_DFFE_PP_/CLK`` in 1.1). The GDS, netlist, SPEF and
+Liberty are new. The run record of release 1.2 gives the comparison and the
+files' checksums.
 
 .. list-table:: Views
    :header-rows: 1
@@ -551,16 +630,19 @@ estimates.
      - Runs
    * - Power on the workload
      - Typical corner only, with the SRAMs' typical Liberty. Activity comes from a run without cell delays, so glitches are left out. At the top, each engine counts with its own run's figure.
-     - T4, T6
+     - T15
    * - Static drop and the share left to the chip
      - Rests on that typical power. At the top, each engine is one load of its own run's power on its abstract. The two levels' worst points are added, though they lie in different places.
-     - T4, T6
+     - T15
    * - SRAM early branch
      - The flow's figures at the clock-tree stage, with wires estimated from the placement
      - T6
    * - Top's slack and port slack
      - The engines are timed by their Liberty views, not flat
-     - T6
+     - T15
    * - DRC and LVS of the top
      - The engines and the SRAMs are black boxes at the top. The engine passes its own run, and the SRAMs are the kit's.
-     - T4, T6
+     - T15
+   * - Decap need of each region
+     - Rests on the clock network's typical power on the workload of run T12, scaled to the slow corner's supply, and on a droop budget, not on a dynamic drop analysis
+     - T12, T15

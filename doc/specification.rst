@@ -611,8 +611,8 @@ a small change of logic, a repair or a new register most often needs.
    ``sg13g2_mux2_1``     1      18.14       Selection, an enable or hold term
    ``sg13g2_xor2_1``     1      14.52       Comparison and parity
    ``sg13g2_sdfrbpq_1``  2      127.01      New registers, scan flops as every other
-   Tie cells             17     123.42      One for each spare, one more for each flop
-   Cluster               32     364.75
+   Tie cells             16     116.16      One for each spare, one more for each flop
+   Cluster               30     357.48
    ====================  =====  ==========  ==============================================
 
 Every spare's inputs are tied low by its own ``sg13g2_tielo``, so that a
@@ -643,16 +643,19 @@ the detour, and the other half to the change's own gates.
    Level      Worst setup  Budget    Distance    Clusters
    =========  ===========  ========  ==========  ======================================
    Engine     +0.764 ns    0.38 ns   170 um      48, at the centres of an 8 x 6 grid
-   Top        +1.160 ns    0.58 ns   260 um      TOP_CLUSTERS, on a grid of about 240 um
+   Top        +1.160 ns    0.58 ns   260 um      38, on a 12 x 8 grid (229.8 x 246.2 um)
    =========  ===========  ========  ==========  ======================================
 
 The engine's grid cells are 135 x 163.2 um, so no point of its core is more
 than 149 um from a cluster's centre. The top's clusters stand in the grid
-cells that hold the top's own registers, at the cell's centre, or nearest
-to the centre of those registers where the centre falls on a macro or in a
-channel. Distances are Manhattan, between placed origins. The clusters take
-TOP_AREA of cell area at the top and 17,508 um2 in an engine (2.2% of its
-cells).
+cells that hold the top's own registers, at the cell's centre, or at the
+free place nearest to the centre of those registers where the cell's centre
+falls on a macro, an engine, the keep-out or a halo. A cluster may stand in
+a bank channel, as the banks' read registers do. The top's count follows
+from its placement, and the layout stops if it differs from the count
+above. Distances are Manhattan, between placed origins, with a cluster at
+the mean of its spares' origins. The clusters take 17,159 um2 of cell area
+in an engine (2.1% of its cells) and 13,584 um2 at the top.
 
 Beside each cluster the layout keeps 40 free sites (19.2 um of row) inside
 the cluster's bounding box grown by 10 um. They hold the buffers of a change,
@@ -681,7 +684,10 @@ drop the static analysis checks. A region's need is therefore
 
 with P_clock the power of the region's clock network on the workload
 (internal and switching, from the sign-off command's power report of run
-T12), V = 1.2 V, f = 130 MHz and dV = 84 mV.
+T12 at the typical corner), V = 1.2 V, f = 130 MHz and dV = 84 mV. The droop
+counts at the slow corner, where the same switched capacitance moves 1.08 /
+1.2 of that charge, so the need is taken at 0.9 Q and the decap at its
+slow-corner capacitance.
 
 Regions are built from tiles of 80 sites by 10 rows (38.4 x 37.8 um),
 counted from the core's southwest corner, and a cell belongs to the tile
@@ -695,10 +701,33 @@ tile is less than the grid's stripe pitch of 50.4 um, so decap and load then
 share the rails between two stripes. Regions can overlap, and a decap cell
 counts for each region that reaches it.
 
-DECAP_TABLE
+.. table:: Decap need of each region, from run T12
 
-The kit's decap cells were simulated at each corner (DECAP_CELLS), and the
-smallest value is the one counted. The flow places the decap before detailed
+   =========  ===========  =====  ============  ===================  ========
+   Level      Region       Tiles  P_clock (mW)  0.9 Q at slow (pC)   Need (pF)
+   =========  ===========  =====  ============  ===================  ========
+   Engine     regfile      246    1.70          9.83                 117.0
+   Engine     butterfly    156    2.03          11.70                139.3
+   Engine     clock_gates  45     1.35          7.79                 92.7
+   Top        logic        450    4.40          25.36                301.9
+   Top        clock_gates  50     1.25          7.19                 85.6
+   =========  ===========  =====  ============  ===================  ========
+
+The floorplan check prints these figures from a sign-off power report and
+the layout that it belongs to, with ``--plan``.
+
+The kit's decap cells were simulated at each corner, and the smallest
+value, the slow corner's, is the one counted.
+
+.. table:: Decap cell capacitance, AC analysis at 100 MHz
+
+   ==================  ==========  ==========  ==========
+   Cell                Slow (fF)   Typ. (fF)   Fast (fF)
+   ==================  ==========  ==========  ==========
+   ``sg13g2_decap_8``  33.77       35.47       36.87
+   ``sg13g2_decap_4``  17.07       17.92       18.62
+   ==================  ==========  ==========  ==========
+ The flow places the decap before detailed
 routing, because decap placed in the fill after routing breaks the kit's
 rule M1.b, and fills the rest of each row with filler cells.
 
@@ -761,6 +790,8 @@ Releases
    =======  =====================================================  ====================================
    1.0      First release                                          Both levels from RTL to GDS
    1.1      ``ROTATOR_ENABLE`` resets to 0 (it reset to 1 in 1.0)  ECO on the routed top of release 1.0
+   1.2      Spare cells and decap at both levels, engine views     Both levels from RTL to GDS
+            from parasitics at each corner, function of 1.1
    =======  =====================================================  ====================================
 
 In release 1.0 a stream that started before the phase table was loaded was
@@ -768,10 +799,8 @@ rotated by the table's power-up contents, and the range FFT had no way to
 tell. Release 1.1 rotates by 0 until the chip writes ``ROTATOR_ENABLE`` = 1,
 which it does after loading the table. Nothing else in the function changes.
 
-The checkout keeps the RTL, testbench and cases of release 1.0, which still
-build the layout of release 1.0 at both levels. The change of release 1.1 is
-the patch in ``eco/``, which the build applies to a copy of the RTL, model,
-testbench and cases. The engine is not touched. The top of release 1.1 is
-the routed top of release 1.0 with the changed register's new logic placed
-in free sites beside it and its nets routed again, as the runs table
-records.
+Release 1.1 was made as an ECO, and it showed that neither level could be
+changed in metal alone, because neither had a spare cell. Release 1.2 lays
+out both levels again from the RTL of release 1.1, which the sources now
+hold, with the spare clusters and decap of Spare cells and Decap above. Its
+function, outline, pins and constraints are those of release 1.1.

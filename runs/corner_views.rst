@@ -6,7 +6,8 @@ nominal extraction (``eco.spef``) at every corner, while sign-off times the
 top with the wires 12% heavier at the slow corner and 12% lighter at the
 fast one. Since release 1.2 the views stage takes each corner's wires as
 sign-off does. The runs below were made in a working copy at commit
-3da1009 on the layouts of release 1.2, both levels built with
+3da1009, on layouts built from the RTL of release 1.2 before the spares
+and decap were added, both levels built with
 ``make THREADS=4 LEVEL=cnr_engine gds views`` and then
 ``make THREADS=4 LEVEL=cnr_top gds``. The nominal views used for reference
 were written by the views stage of commit c9d41d2 from the same routed
@@ -210,3 +211,7 @@ comparison ended with ``HIER TIMING FAIL: inputs`` and make failed.
 The comparison covers ``func`` mode only, and neither the typical corner
 nor the shift mode. It is not part of ``make checks`` or ``make signoff``.
 The hand-off SPEF and Liberty of the top are written as before.
+
+The comparison on the final layouts of release 1.2, with spares and decap,
+is in the record of runs T15 to T17: there too the views overstate no
+pin's hold slack, and they overstate setup by up to 23 ps.

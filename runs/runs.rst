@@ -5,10 +5,12 @@ Every run below was made from a clean checkout at the commit named, with
 ``make ci`` unless the record says otherwise. T7 and T8 were run in a
 working copy whose flow and constraint files equal that commit's, and T11
 and T14 in a working copy whose patch and ECO scripts equal that commit's.
+T16 and T17 were run on the layouts that T15 built, T16 at the later
+commit that holds T15's recorded figures.
 ``cnr_top_eco`` is the top of release 1.1. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
-placed at the level, without macros and filler.
+placed at the level, without macros, filler and decap.
 
 .. table:: Runs
 
@@ -36,6 +38,11 @@ placed at the level, without macros and filler.
    T12     5422b20   cnr_top_eco  sign-off    +1.160    0         +0.043      5          0           326,137
    T13     6e0aa45   cnr_top_eco  release     +1.160    0         +0.043      5          0           326,137
    T14     5422b20   cnr_top_eco  DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T15     4ef0d77   cnr_engine   sign-off    +0.938    0         +0.054      0          0           821,315
+   T15     4ef0d77   cnr_top      sign-off    +0.886    0         +0.060      7          0           335,483
+   T16     9a3c6c6   cnr_engine   release     +0.938    0         +0.054      0          0           821,315
+   T16     9a3c6c6   cnr_top      release     +0.886    0         +0.060      7          0           335,483
+   T17     4ef0d77   cnr_top      DRC only    n/a       n/a       n/a         n/a        T17_DRC_CELL n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
@@ -56,6 +63,9 @@ before any repair. Records of the runs that decided something:
 - T11 to T14: release 1.1, the ECO on the routed top of release 1.0, its
   sign-off from a clean checkout, its release run and its DRC with the
   kit's extra rules.
+- T15 to T17: release 1.2, both levels laid out again with spare cells and
+  decap, their sign-off from a clean checkout, their release runs, and the
+  top's DRC with the kit's extra rules and the strict antenna deck.
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
