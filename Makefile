@@ -333,7 +333,7 @@ antenna-strict:
 		echo "antenna-strict: the kit's deck no longer takes the changes"; exit 1; fi
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(BUILD_ROOT)/$(LEVEL)/final.gds) \
 		-rd topcell=$(call level_top,$(LEVEL)) -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) 2>&1 | tee $(ANTENNA_DIR)/antenna.log
-	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { echo "antenna-strict: no report"; exit 1; }
+	@grep -q '<items' $(ANTENNA_DIR)/antenna.lyrdb 2>/dev/null || { echo "antenna-strict: no report or no marker list"; exit 1; }
 	@markers=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb || true); \
 	echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"; \
 	test "$$markers" -eq 0

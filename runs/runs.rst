@@ -42,7 +42,7 @@ placed at the level, without macros, filler and decap.
    T15     4ef0d77   cnr_top      sign-off    +0.886    0         +0.060      7          0           335,483
    T16     9a3c6c6   cnr_engine   release     +0.938    0         +0.054      0          0           821,315
    T16     9a3c6c6   cnr_top      release     +0.886    0         +0.060      7          0           335,483
-   T17     4ef0d77   cnr_top      DRC only    n/a       n/a       n/a         n/a        T17_DRC_CELL n/a
+   T17     4ef0d77   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the

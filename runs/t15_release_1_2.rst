@@ -122,7 +122,7 @@ Before and after
    DRC, engine (extra rules)             0                   0
    DRC, top, with the extra rules        0 (T14)             0 (T17)
    Antenna (sign-off), both levels       0 over the limit    0 over the limit
-   Strict antenna deck, top              0 (T9)              T17: STRICT_ANTENNA
+   Strict antenna deck, top              0 (T9)              0 (T17)
    ====================================  ==================  ==================
 
 Utilization is the sign-off command's figure, without decap and filler.
@@ -225,7 +225,14 @@ the engine and 98.96% at the top, mutants 28 of 30 (all) and 14 of 20
 with the same survivors as before. ``signoff/reports/`` holds excerpts of
 both runs.
 
-T17_RESULTS
+In T17 the top's DRC with the kit's extra rules ran 862 rules on T15's GDS
+in 1,132 s and found no marker (``drc: 3 of 3 items passed``; the engines
+and SRAMs are black boxes there, and density was not checked). The kit's
+antenna deck made stricter, which counts only real diodes, ran on the same
+GDS in 28 minutes and wrote an empty marker list (``antenna-strict: 0
+markers``). Its first run, on an earlier GDS, failed because the deck wrote
+its report beside the GDS under a relative name, and the target's own test
+for a missing report stopped it. The target now gives absolute paths.
 
 What was not run or stays open
 ------------------------------
