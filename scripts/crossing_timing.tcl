@@ -58,7 +58,7 @@ puts "crossing: drivers without parasitics $bare"
 # Count the port budgets from a named register
 # The flat mean clock arrival also takes in the engines' registers, which
 # moves every port budget. Given a register, the session redefines the
-# helper's at_mean_arrival each time the SDC sources a file, so that the
+# sign-off command's at_mean_arrival each time the SDC sources a file, so that the
 # budgets count from that register as in the hierarchical session.
 if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
     proc use_reference {args} {
