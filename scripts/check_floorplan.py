@@ -1209,7 +1209,7 @@ def self_test(arguments):
         failures += 1
 
     def move_pin(text):
-        pattern = r"(- s_axis_tdata\[0\] .*?\+ PLACED \( )(\d+) (\d+)( \) \w+)"
+        pattern = r"(- s_axis_tdata\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) \w+)"
         match = re.search(pattern, text, re.S)
         die = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text)
         return text[:match.start()] + match.group(1) + f"{int(die.group(1)) - 360} {match.group(3)}" \
