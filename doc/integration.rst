@@ -432,7 +432,7 @@ on the layout of run T15.
 
 ``scan_en`` is active high and must be held low in functional mode, where the
 block's timing holds it at 0. It fans out through a buffer tree of four
-levels to 2,544 pins at the top (run T6, flow) and on to each engine's
+levels to 2,544 pins at the top (release 1.0, run T6, flow) and on to each engine's
 ``scan_en``. It is timed only in shift mode, at 40 ns with 16 ns outside the
 block, so switch it at the shift period. With ``scan_en`` low, a capture
 cycle is a functional cycle, which functional mode times at 130 MHz. A
