@@ -18,6 +18,7 @@ class LibraryCell:
         self.scan_pins = set()
         self.sequential = False
         self.clock_gate = False
+        self.capacitance = {}
 
     @property
     def inputs(self):
@@ -70,6 +71,8 @@ def read_liberty(paths, cells=None):
                             cell.direction[pin] = value
                         elif pin and key == "function" and not in_test and stack[-1] in ("pin", "bus"):
                             cell.function[pin] = value
+                        elif pin and key == "capacitance" and not in_test and stack[-1] in ("pin", "bus"):
+                            cell.capacitance[pin] = float(value)
                         elif pin and key == "clock" and value == "true" and not in_test:
                             cell.clock_pins.add(pin)
                         elif pin and key == "signal_type" and in_test and value in ("test_scan_in", "test_scan_enable"):
