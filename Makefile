@@ -296,6 +296,28 @@ compare-hier-timing:
 compare-hier-timing-self-test:
 	$(call hier_timing,--self-test $(hier_runs))
 
+# Power by unit and register group, from the sign-off runs' power and
+# activity reports
+CELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBS_TYP := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+POWER_DIR ?= $(CHECKS_DIR)/power
+power_run = $(BUILD_ROOT)/signoff/$(1)
+power_libs_cnr_engine := $(CELL_LIB_TYP)
+power_libs_cnr_top = $(CELL_LIB_TYP) $(SRAM_LIBS_TYP) $(ENGINE_VIEWS)/cnr_engine_typ.lib
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@status=0; \
+	for level in $(LEVELS); do \
+		python3 scripts/power_breakdown.py --top $$level --netlist $(call power_run,$$level)/layout/final.v \
+			--instances $(call power_run,$$level)/power/instances.tsv \
+			--activity $(call power_run,$$level)/activity/activity.tcl \
+			--lib $$(if [ $$level = cnr_top ]; then echo $(power_libs_cnr_top); else echo $(power_libs_cnr_engine); fi) \
+			--out-units $(POWER_DIR)/$${level}_units.csv --out-groups $(POWER_DIR)/$${level}_groups.csv || status=1; \
+	done; \
+	exit $$status
+
 # Run every check, and fail if any fails
 checks:
 	@status=0; \
@@ -361,6 +383,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory compare-hier-timing || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \

@@ -163,6 +163,11 @@ def run(arguments):
         by_unit[units[instance]][kind] += power[instance]
         by_unit[units[instance]]["cells"] += 1
 
+    physical = set(power) - set(netlist.masters)
+    for instance in physical:
+        by_unit["cells outside the netlist"]["logic"] += power[instance]
+        by_unit["cells outside the netlist"]["cells"] += 1
+
     # Sum by register group
     groups = collections.OrderedDict()
     sink_capacitance = 0.0

@@ -61,3 +61,13 @@ input_ns = [0.0, 3.85]
 output_ns = [0.0, 3.85]
 driver = "sg13g2_buf_2"
 load_ff = 30
+
+# Power on the workload, 10% under release 1.2's 120.1 mW
+[[goal]]
+figure = "power_mw"
+max = 108.0
+
+# Energy of one 768-sample block at the workload's block interval
+[[goal]]
+figure = "energy_per_block_nj"
+value = "power_mw * bench_block_cycles * 0.00769"
