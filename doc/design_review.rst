@@ -8,7 +8,8 @@ own hazards. Every fault below was shown with a failing case, and the plan
 was fixed before the RTL was written. Rows 18 to 21 come from a second review of
 the plan, whose cases were checked against the design as built. Row 22
 is the change of release 1.1, made after release 1.0 had been handed to
-chip integration, and row 23 the layout of release 1.2. If you change the architecture, review it the same way and
+chip integration, row 23 the layout of release 1.2, and rows 24 to 30 a review of the power
+plan of release 1.3 before its RTL was written. If you change the architecture, review it the same way and
 add the result here.
 
 Severity is serious when the case breaks the function, a target or the
@@ -253,3 +254,74 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
        comparison of hierarchical and flat timing at the crossings, the
        comparison of the hand-off views with release 1.1's, and runs T15 to
        T17
+   * - 24
+     - The power plan's split did not add up. Two engines at their 40.5 mW
+       share with the SRAMs and the top's cells of release 1.2 give 108.2 mW,
+       and recomputed from run T15 the measures left each engine at 40.6 mW.
+       The largest item was missing: the register-file entries' data inputs
+       follow their bank's write bus while the clock is gated, 5.1 mW an
+       engine.
+     - Serious
+     - Measure P7 holds each group of four entries' write bus at 0 unless
+       the group is written, the estimates of P1, P5 and P6 are corrected,
+       and the engine's share is 40.4 mW (Baryte-CNR specification, Power).
+     - The sign-off command's ``power_mw`` goals at both levels and
+       ``make power-breakdown``
+   * - 25
+     - Counters at the top looked quiet by their mean bit changes (7%), but
+       their lowest bit changes in 40% of cycles, and they have a reset. A
+       gate on the input ring's ``slot`` with ``write_valid`` as enable keeps
+       its old value through a reset in mid-traffic, so the first sample
+       after the reset goes to the wrong slot.
+     - Serious
+     - Registers with a reset and counters stay on the free-running clock.
+       P6 gates only the phase table's request rows and the input port's
+       table address.
+     - Testbench runs ``reset`` and ``reset_phase``
+   * - 26
+     - A mutant that holds a new gate's enable at 1 loads its register in
+       every cycle, as release 1.2 did, and changes no output. So do P1's
+       enable without ``partial_valid`` and P3's ``job_port`` enable
+       inverted, because the job fields are steady before ``job_start``. The
+       engine's control figure by its own testbench was 70% in run T15, the
+       release bar, so one such draw fails the engine.
+     - Serious
+     - The enables have one term for each condition and no redundant term.
+       The mutants that the sign-off command draws in the release 1.3 RTL
+       are run, and each survivor that a stimulus can reach gets new case
+       files for the locked testbench. Mutants that change no output are
+       listed as such.
+     - Sign-off ``mutants`` at both levels on the release 1.3 RTL
+   * - 27
+     - P2's enable was to come from ``zero_next``, whose rotation term waits
+       for the phase buffer's two read multiplexers and a 16-bit compare.
+       With the gate's earlier clock and larger setup that path was
+       estimated at +0.26 ns, the engine's worst.
+     - Minor
+     - The enable is decoded from the command alone (index, step and
+       output number), and rotation-rule lanes load with every command.
+     - Engine setup at the slow corner in sign-off
+   * - 28
+     - P3 gates the port registers with the engine's tightest hold,
+       ``load_return_data_port`` at +0.054 ns at the fast corner, and the
+       gate's delay could take it below 0. The plan also said that every
+       enable comes from a register, which P3's do not.
+     - Minor
+     - The tree balances gated and free registers alike, and hold is
+       repaired in the flow. The plan names the port enables.
+     - Engine hold at the fast corner in sign-off
+   * - 29
+     - The dechirp shares ``cnr_cmul`` with its ``bypass`` tied to 0, so P1
+       would leave 32 flops there behind a gate that never opens.
+     - Minor
+     - ``cnr_cmul`` takes a parameter ``BYPASS``, and the dechirp's instance
+       leaves the pass-through path out.
+     - Top synthesis and the sign-off command's power report
+   * - 30
+     - Read literally, P4 also gates ``u_address.valid``, which would then
+       stay at 1 after the first butterfly, so the butterfly would write
+       stale results back in idle cycles.
+     - Minor
+     - P4 names its registers, and the valid bits keep loading in every
+       cycle.
+     - Testbench run ``workload`` and the register file's assertions

@@ -744,17 +744,18 @@ The block's power on the testbench's workload run was 120.1 mW in release
 1.2 (run T15). Each engine took 46.4 mW of it, the SRAMs 8.4 mW and the top's
 own cells 18.8 mW. Release 1.3 takes out at least 10%, to 108.0 mW or less,
 with the same function, schedule and abstract. The engine's share of that
-goal is 40.5 mW, so that two engines, the SRAMs and the top's own cells of
+goal is 40.4 mW, so that two engines, the SRAMs and the top's own cells of
 release 1.2 add up to 108.0 mW.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/power_breakdown.py`` splits the sign-off command's power report
-by unit and by register group. A cell without a unit in its name belongs
-to the unit of the registers that its output reaches. For each register
-group it gives the share of cycles in which the group is clocked and in
-which a bit changes, read from the workload's activity.
+by unit and by register group (``make power-breakdown``). A cell without a
+unit in its name belongs to the unit of the registers that its output
+reaches. For each register group it gives the share of cycles in which the
+group is clocked and the mean share of cycles in which one of its bits
+changes, read from the workload's activity.
 
 .. table:: Engine breakdown, run T15
 
@@ -774,27 +775,28 @@ The butterfly issues in 79.2% of the workload's cycles, and its pipeline
 registers are already gated by the valid bit of their stage. The power
 that can be taken out lies elsewhere:
 
-- The four complex multipliers take 7.3 mW of logic. A lane whose
+- The register-file entries are clocked in 6.2% of cycles each, but their
+  data inputs follow their bank's write bus in 47% of cycles, because a
+  gated register's master latch is open while its clock is held low. That
+  is 2.47 uW a flop, 5.1 mW an engine, though only one entry of a bank is
+  written in a cycle.
+- The four complex multipliers take 7.7 mW of logic. A lane whose
   coefficient is exactly 1 (``bypass``) passes its sample through, yet its
   multiplier still switches on the new sample. Lane 0 has that coefficient
   in about 89% of the butterflies that issue, lanes 1 to 3 in about 39%.
-- The cosine and sine generators work on the phase of every lane, also of
-  lanes whose coefficient is 1.
+- The cosine and sine generators follow the phase of every lane, also of
+  lanes whose coefficient is 1, whose phase alternates with the others'.
 - 514 registers (3.7 mW) are clocked in every cycle. Among them are the
   port registers of the load return (64 data bits, loaded in 4.9% of
   cycles per lane) and of the phase return (64 bits, 1.6%), the address
   registers, and the write-back address pipeline of the butterfly, which
   changes its bits in more than half the cycles whether or not a butterfly
-  issues.
-- The register-file entries are clocked in 6.2% of cycles each, but their
-  data inputs follow the write buses in 47% of cycles, since a gated
-  register's master latch is open while its clock is held low. The write
-  buses carry the butterfly's results, so this is part of the work.
+  issues, so that the write buses move in idle cycles too.
 
 At the top, 276 registers outside the spare clusters (1.5 mW) are clocked in
-every cycle, in small counters and state bits of up to 20 bits. The SRAMs
-are enabled only on an access: every bank's ``MEN`` is high exactly while
-its ``WEN`` or ``REN`` is.
+every cycle. Most are counters whose lowest bit changes in 40% of cycles, or
+registers with a reset. The SRAMs are enabled only on an access: every
+bank's ``MEN`` is high exactly while its ``WEN`` or ``REN`` is.
 
 Measures
 ~~~~~~~~
@@ -804,42 +806,61 @@ Measures
    ====  ======================================================  ==============  ===========
    No.   Measure                                                 Estimate        Measured
    ====  ======================================================  ==============  ===========
-   P1    Hold the multiplier operands still in bypass lanes      3.5 mW/engine
-   P2    Hold the generator phase still in bypass lanes          1.5 mW/engine
+   P1    Hold the multiplier operands still in bypass lanes      2.4 mW/engine
+   P2    Hold the generator phase still where the twiddle is 1   1.0 mW/engine
    P3    Load the engine's port registers only with their valid  0.8 mW/engine
    P4    Load the address and write-back pipeline only when a    0.9 mW/engine
          butterfly issues
-   P5    Gate the sequencer's slow state                         0.3 mW/engine
-   P6    Gate the top's counters and request state               0.8 mW
+   P5    Gate the sequencer's job registers                      0.2 mW/engine
+   P6    Gate the top's phase requests and table address         0.2 mW
+   P7    Hold each group of four register-file entries' write    2.5 mW/engine
+         bus at 0 unless the group is written
    ====  ======================================================  ==============  ===========
 
 P1
    The butterfly's result register splits per lane into the multiplier
    operand, loaded only when the lane's coefficient is not 1, and the
    pass-through value, loaded only when it is. The coefficient unit gives
-   the flag a cycle ahead (``bypass_next``, its ``zero_late``). In the
-   multiplier, the product registers load only when the coefficient is not
-   1 and the pass-through register only when it is. This adds 128 registers
-   and 12 clock gates to each engine. The dechirp's multiplier never
-   bypasses, so its pass-through register is never clocked.
+   the flag a cycle ahead (``bypass_next``, its ``zero_late``), which is the
+   flag of the same butterfly. In the multiplier, the product registers load
+   only when the coefficient is not 1 and the pass-through register only
+   when it is. The dechirp's multiplier never bypasses, and its instance
+   leaves out the pass-through path (parameter ``BYPASS`` = 0).
 P2
-   The phase register of each lane loads only when the lane's coefficient
-   is not 1. The generator then repeats its last cosine and sine, which the
-   multiplier does not use in that cycle. The zero flags keep their own
-   gate and load with every command.
+   The phase register of each lane loads only when the lane's twiddle is
+   not 1. The generator then repeats its last cosine and sine, which the
+   multiplier does not use in that cycle. The test is decoded from the
+   command alone (index, step and output number), so that the gate's enable
+   does not wait for the phase buffer's read. Lanes of the rotation rule
+   load their phase with every command. The zero flags keep their own gate
+   and load with every command.
 P3
    The load return's entry and data registers of each lane load only with
    that lane's valid, the phase return's data only with its valid, and the
-   job registers only with ``job_start``.
+   job registers only with ``job_start``. These enables come from the
+   engine's ports, which the top drives from its own registers.
 P4
-   The address unit's registers load only with a command, and stage ``k`` of
-   the butterfly's write-back address pipeline only with the valid bit of
-   stage ``k - 1``. The register file's read ports and write buses then stay
-   still in the cycles in which no butterfly issues.
-P5, P6
-   Registers that change in fewer than a tenth of the cycles, in groups of
-   eight bits or more, load through a clock gate whose enable is the
-   condition under which the RTL already loads them.
+   The address unit's ``read_address``, ``input_select``, ``write_address``,
+   ``write_select``, ``radix2``, ``inverse`` and ``halve`` load only with a
+   command, and stage ``k`` of the butterfly's ``address_delay`` and
+   ``select_delay`` only with ``valid_delay[k - 1]``. The valid bits keep
+   their reset and load in every cycle. The register file's read ports and
+   the write-back steering then stay still in cycles in which no butterfly
+   issues.
+P5
+   The sequencer's job registers (``running``, ``waiting``, ``queue_head``,
+   ``queue_tail`` and ``slot_job``) load through a gate whose enable is the
+   condition under which they already load.
+P6
+   The phase table's request rows and the input port's table address load
+   through gates in the same way. Registers with a reset, and counters whose
+   lowest bit changes in most cycles, stay on the free-running clock.
+P7
+   Each bank's butterfly write bus is split into four group buses, one for
+   each four entries, and a group's bus is held at 0 unless the butterfly
+   writes one of its entries in that cycle. The load lanes keep their
+   shared bus, which moves only when a load returns once P3 is in. Every
+   entry keeps its own gate, and the read path is unchanged.
 
 Considered and left out:
 
@@ -851,20 +872,27 @@ Considered and left out:
 - SRAM enables: they are high only on an access already.
 - The spare flops, clocked in every cycle (0.57 mW an engine, 0.44 mW at the
   top): they stay on the tree so that a metal change can use them.
-- The register file's data inputs: they follow buses that change with
-  nearly every write.
+- The top's counters and registers with a reset: a counter's gate would be
+  open in most cycles, and a gated register with a reset would keep its old
+  value through a reset in mid-traffic.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every new gate is a ``cnr_clock_gate`` with its scan enable on ``scan_en``,
-so that scan shift clocks every register. Its enable comes from registers of
-the same clock, and its setup is timed against the gate's own clock arrival.
-A gate's enable is low in reset wherever the registers behind it must not
-load then, and registers behind a gate have no reset. Their values before
-the first load are never used: each is read only in a cycle whose valid bit
-or flag says that it was loaded. The clock-tree check reads the slew at the
-new gates' pins like any other.
+so that scan shift clocks every register. The enables come from registers
+of the same clock, or from the engine's ports for P3, and their setup is
+timed against the gate's own clock arrival. Registers behind a new gate have
+no reset. Every new enable is low from reset until the first command or
+request, and a register behind a new gate is read only in a cycle whose
+valid bit or flag says that it was loaded, so its value before the first
+load is never used. The clock-tree check reads the slew at the new gates'
+pins like any other.
+
+A mutant that holds a new enable at 1 loads the register in every cycle,
+as release 1.2 did, and changes no output. No functional test can catch it,
+and such mutants are listed as survivors where the sign-off command draws
+them.
 
 Clocks, resets and modes
 ------------------------

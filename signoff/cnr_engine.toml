@@ -24,7 +24,7 @@ sdc = ["constraints/cnr_engine.sdc"]
 # Power on the engine's workload, the engine's share of the top's goal
 [[goal]]
 figure = "power_mw"
-max = 40.5
+max = 40.4
 
 # Clock port, driven by the top's clock tree
 [[timing.port]]
