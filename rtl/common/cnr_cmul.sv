@@ -1,12 +1,14 @@
 // Complex coefficient multiply
 module cnr_cmul #(
-  parameter int SHIFT = 15
+  parameter int SHIFT  = 15,
+  parameter bit BYPASS = 1'b1
 ) (
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
   input  logic               valid_in,
   input  logic        [31:0] sample,
+  input  logic        [31:0] bypass_sample,
   input  logic signed [15:0] cosine,
   input  logic signed [15:0] sine,
   input  logic               bypass,
@@ -17,13 +19,13 @@ module cnr_cmul #(
   import cnr_pkg::*;
 
   logic               product_valid;
-  logic               product_bypass;
-  logic        [31:0] product_sample;
   logic signed [31:0] real_cosine;
   logic signed [31:0] imag_sine;
   logic signed [31:0] real_sine;
   logic signed [31:0] imag_cosine;
+  logic               product_enable;
   logic               product_clk;
+  logic        [31:0] result_next;
   logic               result_clk;
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
@@ -44,21 +46,51 @@ module cnr_cmul #(
     end
   end
 
+  // Pass the sample through where the coefficient is 1
+  // The products then load only when the coefficient is not 1, and the
+  // pass-through value only when it is, so that the multipliers stand still
+  // in bypass cycles.
+  if (BYPASS) begin : g_bypass
+    logic        sample_clk;
+    logic [31:0] product_sample;
+    logic        product_bypass;
+
+    assign product_enable = valid_in && !bypass;
+
+    cnr_clock_gate u_sample_gate (
+      .clk      (clk),
+      .enable   (valid_in && bypass),
+      .scan_en  (scan_en),
+      .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      product_sample <= bypass_sample;
+    end
+
+    always_ff @(posedge clk) begin
+      product_bypass <= bypass;
+    end
+
+    assign result_next = product_bypass ? product_sample : {saturate16(result_imag), saturate16(result_real)};
+  end else begin : g_direct
+    assign product_enable = valid_in;
+    assign result_next    = {saturate16(result_imag), saturate16(result_real)};
+  end
+
   // Form the four products
   cnr_clock_gate u_product_gate (
     .clk      (clk),
-    .enable   (valid_in),
+    .enable   (product_enable),
     .scan_en  (scan_en),
     .gated_clk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    real_cosine    <= sample_real * cosine;
-    imag_sine      <= sample_imag * sine;
-    real_sine      <= sample_real * sine;
-    imag_cosine    <= sample_imag * cosine;
-    product_bypass <= bypass;
-    product_sample <= sample;
+    real_cosine <= sample_real * cosine;
+    imag_sine   <= sample_imag * sine;
+    real_sine   <= sample_real * sine;
+    imag_cosine <= sample_imag * cosine;
   end
 
   // Round each product, then sum and saturate
@@ -73,11 +105,7 @@ module cnr_cmul #(
   );
 
   always_ff @(posedge result_clk) begin
-    if (product_bypass) begin
-      result <= product_sample;
-    end else begin
-      result <= {saturate16(result_imag), saturate16(result_real)};
-    end
+    result <= result_next;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module cnr_address
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  command_t        command,
   output logic            valid,
   output logic [3:0][3:0] read_address,
@@ -22,6 +23,7 @@ module cnr_address
   logic [3:0][3:0] read_address_next;
   logic [3:0][3:0] write_address_next;
   logic [3:0][1:0] write_select_next;
+  logic            address_clk;
 
   // Place each lane in its bank
   always_comb begin
@@ -40,6 +42,8 @@ module cnr_address
   end
 
   // Register the addresses ahead of the read
+  // Between commands the addresses hold, so that the read ports and the
+  // write-back steering stay still.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
@@ -48,7 +52,14 @@ module cnr_address
     end
   end
 
-  always_ff @(posedge clk) begin
+  cnr_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (command.valid),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     read_address  <= read_address_next;
     input_select  <= read_banks;
     write_address <= write_address_next;

@@ -14,6 +14,7 @@ module cnr_butterfly
   input  logic [3:0][3:0]         write_address_in,
   input  logic [3:0][1:0]         write_select_in,
   input  logic [3:0]              bypass,
+  input  logic [3:0]              bypass_next,
   input  logic signed [3:0][15:0] cosine,
   input  logic signed [3:0][15:0] sine,
   output logic                    write_enable,
@@ -46,13 +47,16 @@ module cnr_butterfly
   logic                   partial_halve;
   logic                   result_valid;
   logic [3:0][31:0]       result;
+  logic [3:0][31:0]       passed;
   logic [3:0][31:0]       product;
   logic [3:0][3:0]        address_delay [5];
   logic [3:0][1:0]        select_delay [5];
   logic [4:0]             valid_delay;
+  logic [4:0]             delay_enable;
+  logic [3:0][3:0]        address_source [5];
+  logic [3:0][1:0]        select_source [5];
   logic                   operand_clk;
   logic                   partial_clk;
-  logic                   result_clk;
 
   // Track valid butterflies and their write-back addresses
   always_ff @(posedge clk) begin
@@ -63,12 +67,31 @@ module cnr_butterfly
     end
   end
 
-  always_ff @(posedge clk) begin
-    address_delay[0] <= write_address_in;
-    select_delay[0]  <= write_select_in;
+  // Carry the write-back addresses of issued butterflies only
+  assign delay_enable = {valid_delay[3:0], valid};
+
+  always_comb begin
+    address_source[0] = write_address_in;
+    select_source[0]  = write_select_in;
     for (int stage = 1; stage < 5; stage++) begin
-      address_delay[stage] <= address_delay[stage - 1];
-      select_delay[stage]  <= select_delay[stage - 1];
+      address_source[stage] = address_delay[stage - 1];
+      select_source[stage]  = select_delay[stage - 1];
+    end
+  end
+
+  for (genvar stage = 0; stage < 5; stage++) begin : g_delay
+    logic stage_clk;
+
+    cnr_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (delay_enable[stage]),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      address_delay[stage] <= address_source[stage];
+      select_delay[stage]  <= select_source[stage];
     end
   end
 
@@ -184,32 +207,50 @@ module cnr_butterfly
     end
   end
 
-  cnr_clock_gate u_result_gate (
-    .clk      (clk),
-    .enable   (partial_valid),
-    .scan_en  (scan_en),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result <= result_next;
-  end
-
-  // Apply the coefficients
+  // Keep the multiplier operand of each lane still where its coefficient is 1
+  // The coefficient's flag comes a cycle ahead of the multiplier, and a
+  // bypass lane's sum goes to the pass-through register instead.
   for (genvar lane = 0; lane < 4; lane++) begin : g_multiply
+    logic result_clk;
+    logic passed_clk;
+
+    cnr_clock_gate u_result_gate (
+      .clk      (clk),
+      .enable   (partial_valid && !bypass_next[lane]),
+      .scan_en  (scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result[lane] <= result_next[lane];
+    end
+
+    cnr_clock_gate u_passed_gate (
+      .clk      (clk),
+      .enable   (partial_valid && bypass_next[lane]),
+      .scan_en  (scan_en),
+      .gated_clk(passed_clk)
+    );
+
+    always_ff @(posedge passed_clk) begin
+      passed[lane] <= result_next[lane];
+    end
+
+    // Apply the coefficient
     cnr_cmul #(
       .SHIFT(15)
     ) u_cmul (
-      .clk      (clk),
-      .reset    (reset),
-      .scan_en  (scan_en),
-      .valid_in (result_valid),
-      .sample   (result[lane]),
-      .cosine   (cosine[lane]),
-      .sine     (sine[lane]),
-      .bypass   (bypass[lane]),
-      .valid_out(),
-      .result   (product[lane])
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .valid_in     (result_valid),
+      .sample       (result[lane]),
+      .bypass_sample(passed[lane]),
+      .cosine       (cosine[lane]),
+      .sine         (sine[lane]),
+      .bypass       (bypass[lane]),
+      .valid_out    (),
+      .result       (product[lane])
     );
   end
 

@@ -11,6 +11,7 @@ module cnr_coefficient
   output logic [1:0]              theta_lane,
   input  logic [3:0][15:0]        theta,
   output logic [3:0]              bypass,
+  output logic [3:0]              bypass_next,
   output logic signed [3:0][15:0] cosine,
   output logic signed [3:0][15:0] sine
 );
@@ -19,6 +20,7 @@ module cnr_coefficient
   logic [3:0][15:0] phase_next;
   logic [3:0][15:0] phase;
   logic [3:0]       zero_next;
+  logic [3:0]       phase_hold;
   logic [3:0]       zero;
   logic [3:0]       zero_delayed;
   logic [3:0]       zero_late;
@@ -75,6 +77,32 @@ module cnr_coefficient
           endcase
         end
       endcase
+
+      // Hold the phase where the twiddle is 1
+      // The test reads the command alone, so that the gate's enable does not
+      // wait for the phase buffer. Rotation phases load with every command.
+      case (command.kind)
+        KIND_FIRST: begin
+          phase_hold[lane] = (lane == 0) || (command.step == 3'd0);
+        end
+        KIND_SECOND: begin
+          phase_hold[lane] = (lane == 0) || !command.step[0];
+        end
+        default: begin
+          case (command.rule)
+            RULE_TWIDDLE_FORWARD,
+            RULE_TWIDDLE_INVERSE: begin
+              phase_hold[lane] = (command.index == 5'd0) || (lane == 0 && command.step == 3'd0);
+            end
+            RULE_ROTATION: begin
+              phase_hold[lane] = 1'b0;
+            end
+            default: begin
+              phase_hold[lane] = 1'b1;
+            end
+          endcase
+        end
+      endcase
     end
   end
 
@@ -87,8 +115,22 @@ module cnr_coefficient
   );
 
   always_ff @(posedge phase_clk) begin
-    phase <= phase_next;
-    zero  <= zero_next;
+    zero <= zero_next;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_phase
+    logic lane_clk;
+
+    cnr_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (command.valid && !phase_hold[lane]),
+      .scan_en  (scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      phase[lane] <= phase_next[lane];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -119,5 +161,7 @@ module cnr_coefficient
     zero_late    <= zero_delayed;
     bypass       <= zero_late;
   end
+
+  assign bypass_next = zero_late;
 
 endmodule

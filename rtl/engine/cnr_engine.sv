@@ -43,6 +43,8 @@ module cnr_engine
   logic [1:0][5:0]         store_entry;
   logic [1:0][31:0]        store_read_data;
   logic                    store_clk;
+  logic                    job_clk;
+  logic                    phase_clk;
   logic                    phase_write;
   logic                    phase_write_set;
   logic [2:0]              phase_write_word;
@@ -61,6 +63,7 @@ module cnr_engine
   logic                    halve;
   logic [3:0][31:0]        read_data;
   logic [3:0]              bypass;
+  logic [3:0]              bypass_next;
   logic signed [3:0][15:0] cosine;
   logic signed [3:0][15:0] sine;
   logic                    write_enable;
@@ -89,10 +92,42 @@ module cnr_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    job_port               <= {job_pass, job_index, job_rotate};
-    load_return_entry_port <= load_return_entry;
-    load_return_data_port  <= load_return_data;
+  // Load the port registers only with their valid
+  cnr_clock_gate u_job_gate (
+    .clk      (clk),
+    .enable   (job_start),
+    .scan_en  (scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_port <= {job_pass, job_index, job_rotate};
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_load_port
+    logic lane_clk;
+
+    cnr_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load_return_valid[lane]),
+      .scan_en  (scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      load_return_entry_port[lane] <= load_return_entry[6 * lane +: 6];
+      load_return_data_port[lane]  <= load_return_data[32 * lane +: 32];
+    end
+  end
+
+  cnr_clock_gate u_phase_gate (
+    .clk      (clk),
+    .enable   (phase_return_valid),
+    .scan_en  (scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     phase_return_data_port <= phase_return_data;
   end
 
@@ -100,6 +135,7 @@ module cnr_engine
   cnr_sequencer u_sequencer (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .job_start         (job_start_port),
     .job               (job_port),
     .job_ready         (job_ready),
@@ -138,6 +174,7 @@ module cnr_engine
   cnr_address u_address (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .command      (command),
     .valid        (address_valid),
     .read_address (read_address),
@@ -151,17 +188,18 @@ module cnr_engine
 
   // Generate the coefficients
   cnr_coefficient u_coefficient (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .command   (command),
-    .theta_set (theta_set),
-    .theta_pair(theta_pair),
-    .theta_lane(theta_lane),
-    .theta     (theta),
-    .bypass    (bypass),
-    .cosine    (cosine),
-    .sine      (sine)
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .command    (command),
+    .theta_set  (theta_set),
+    .theta_pair (theta_pair),
+    .theta_lane (theta_lane),
+    .theta      (theta),
+    .bypass     (bypass),
+    .bypass_next(bypass_next),
+    .cosine     (cosine),
+    .sine       (sine)
   );
 
   // Hold the two sets
@@ -194,6 +232,7 @@ module cnr_engine
     .write_address_in(write_address_issue),
     .write_select_in (write_select_issue),
     .bypass          (bypass),
+    .bypass_next     (bypass_next),
     .cosine          (cosine),
     .sine            (sine),
     .write_enable    (write_enable),

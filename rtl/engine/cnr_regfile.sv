@@ -37,7 +37,8 @@ module cnr_regfile
   end
 
   for (genvar bank_number = 0; bank_number < 4; bank_number++) begin : g_bank
-    logic [3:0] store_bank_address;
+    logic [3:0]       store_bank_address;
+    logic [3:0][31:0] group_write_data;
 
     // Steer the lanes to the bank
     assign bank_load_data[bank_number] = (load_valid[0] && load_bank[0] == 2'(bank_number)) ? load_data[0] : load_data[1];
@@ -46,6 +47,15 @@ module cnr_regfile
     // Read the bank
     assign read_data[bank_number]       = entries[{2'(bank_number), read_address[bank_number]}];
     assign bank_store_data[bank_number] = entries[{2'(bank_number), store_bank_address}];
+
+    // Hold the write bus of each group of four entries at 0 unless the group is written
+    // A gated entry's master latch follows its data input while the clock is
+    // held low, so a bus shared by all 16 entries would switch every one of
+    // them at each write.
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      assign group_write_data[group] = write_data[bank_number]
+                                     & {32{write_enable && write_address[bank_number][3:2] == 2'(group)}};
+    end
 
     // Write each entry through its own clock gate
     for (genvar address = 0; address < 16; address++) begin : g_entry
@@ -58,7 +68,7 @@ module cnr_regfile
       assign butterfly_hit = write_enable && write_address[bank_number] == 4'(address);
       assign load_hit      = (load_valid[0] && load_bank[0] == 2'(bank_number) && load_address[0] == 4'(address))
                           || (load_valid[1] && load_bank[1] == 2'(bank_number) && load_address[1] == 4'(address));
-      assign entry_next    = load_hit ? bank_load_data[bank_number] : write_data[bank_number];
+      assign entry_next    = load_hit ? bank_load_data[bank_number] : group_write_data[address / 4];
 
       cnr_clock_gate u_gate (
         .clk      (clk),

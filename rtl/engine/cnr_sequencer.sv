@@ -4,6 +4,7 @@ module cnr_sequencer
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             job_start,
   input  job_t             job,
   output logic             job_ready,
@@ -41,6 +42,7 @@ module cnr_sequencer
   job_t        queue_head;
   job_t        queue_tail;
   logic [2:0]  queue_demand;
+  logic        queue_clk;
 
   logic [1:0]  busy;
   logic [1:0]  pending;
@@ -62,6 +64,7 @@ module cnr_sequencer
   logic        slot_set;
   logic [2:0]  slot_stage;
   job_t        slot_job;
+  logic        slot_clk;
   command_t    command_next;
 
   logic        load_active;
@@ -148,7 +151,14 @@ module cnr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  cnr_clock_gate u_queue_gate (
+    .clk      (clk),
+    .enable   (launch || job_start),
+    .scan_en  (scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (launch) begin
       queue_head <= (queue_count == 2'd2) ? queue_tail : job;
       queue_tail <= job;
@@ -210,13 +220,31 @@ module cnr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_start && slot_run) begin
-      stage[slot_owner]   <= slot_stage_next + 3'd1;
-      running[slot_owner] <= slot_job_next;
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic running_clk;
+    logic waiting_clk;
+
+    cnr_clock_gate u_running_gate (
+      .clk      (clk),
+      .enable   (slot_start && slot_run && slot_owner == 1'(set)),
+      .scan_en  (scan_en),
+      .gated_clk(running_clk)
+    );
+
+    always_ff @(posedge running_clk) begin
+      stage[set]   <= slot_stage_next + 3'd1;
+      running[set] <= slot_job_next;
     end
-    if (launch) begin
-      waiting[launch_set] <= queue_head;
+
+    cnr_clock_gate u_waiting_gate (
+      .clk      (clk),
+      .enable   (launch && launch_set == 1'(set)),
+      .scan_en  (scan_en),
+      .gated_clk(waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+      waiting[set] <= queue_head;
     end
   end
 
@@ -229,12 +257,17 @@ module cnr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_start) begin
-      slot_set   <= slot_owner;
-      slot_stage <= slot_stage_next;
-      slot_job   <= slot_job_next;
-    end
+  cnr_clock_gate u_slot_gate (
+    .clk      (clk),
+    .enable   (slot_start),
+    .scan_en  (scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_set   <= slot_owner;
+    slot_stage <= slot_stage_next;
+    slot_job   <= slot_job_next;
   end
 
   always_comb begin

@@ -91,18 +91,20 @@ module cnr_dechirp (
   assign product_sample = {{4{delay_data[3][23]}}, delay_data[3][23:12], {4{delay_data[3][11]}}, delay_data[3][11:0]};
 
   cnr_cmul #(
-    .SHIFT(16)
+    .SHIFT (16),
+    .BYPASS(1'b0)
   ) u_cmul (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .valid_in (rotation_valid),
-    .sample   (product_sample),
-    .cosine   (cosine),
-    .sine     (sine),
-    .bypass   (1'b0),
-    .valid_out(result_valid),
-    .result   (result)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .valid_in     (rotation_valid),
+    .sample       (product_sample),
+    .bypass_sample(32'd0),
+    .cosine       (cosine),
+    .sine         (sine),
+    .bypass       (1'b0),
+    .valid_out    (result_valid),
+    .result       (result)
   );
 
 endmodule

@@ -66,6 +66,7 @@ module cnr_input_port (
   logic        sample_clk;
   logic        offset_clk;
   logic        offset_enable;
+  logic        table_clk;
 
   // Take beats into a two-entry buffer
   // Ready is a register, so it must leave room for the beat that can arrive while it falls.
@@ -170,7 +171,14 @@ module cnr_input_port (
   end
 
   // Step through the table words
-  always_ff @(posedge clk) begin
+  cnr_clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (pop && ((placed_header && table_header) || table_beat)),
+    .scan_en  (scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (pop && placed_header && table_header) begin
       table_write_address <= address;
       table_write_upper   <= 1'b0;

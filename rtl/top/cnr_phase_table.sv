@@ -58,11 +58,27 @@ module cnr_phase_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      if (phase_request[engine]) begin
-        request_engine[request_slot[engine][SLOT_BITS-1:0]] <= ENGINE_BITS'(engine);
-        request_row[request_slot[engine][SLOT_BITS-1:0]]    <= phase_row[5*engine+:5];
+  for (genvar slot = 0; slot < REQUESTS; slot++) begin : g_request
+    logic [ENGINES-1:0] slot_hit;
+    logic               slot_clk;
+
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : g_hit
+      assign slot_hit[engine] = phase_request[engine] && request_slot[engine][SLOT_BITS-1:0] == SLOT_BITS'(slot);
+    end
+
+    cnr_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (|slot_hit),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (slot_hit[engine]) begin
+          request_engine[slot] <= ENGINE_BITS'(engine);
+          request_row[slot]    <= phase_row[5*engine+:5];
+        end
       end
     end
   end
