@@ -25,6 +25,18 @@ detailed_placement
 check_placement
 global_connect
 
+# Free the sites reserved beside the spare clusters
+# Decap keeps out of each cluster's window, so the sites stay free for an
+# ECO.
+set released 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[odb::dbIntProperty_find $blockage spare_reserve] ne "NULL"} {
+        odb::dbBlockage_destroy $blockage
+        incr released
+    }
+}
+puts "route: $released spare reservations released"
+
 # Place decap by region
 # Decap goes in ahead of the router, which then keeps its wires clear of the
 # cells' Metal1. Decap placed into the gaps after routing breaks M1.b.

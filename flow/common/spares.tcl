@@ -273,6 +273,43 @@ foreach point $points {
     incr cluster
 }
 
+# Reserve the free sites beside each cluster
+# Repair and the tree's legalization fill every gap in a dense core, so a
+# hard blockage holds the sites east of each cluster, or west where the east
+# is off the rows, until the router's stage takes it away ahead of decap.
+set reserve_width [expr {int(ceil(1.2 * $spare_free_sites / [llength $cluster_rows])) * $site_width}]
+set reserved 0
+foreach point $points {
+    lassign [footprint_origin {*}$point] left bottom
+    set top [expr {$bottom + $footprint_height}]
+    foreach side [list [expr {$left + $footprint_width}] [expr {$left - $reserve_width}]] {
+        set centre_x [expr {$side + $reserve_width / 2}]
+        set on_rows 1
+        for {set index 0} {$index < [llength $cluster_rows]} {incr index} {
+            set row_y [expr {$bottom + $index * $row_height}]
+            set covered 0
+            if {[dict exists $rows_at $row_y]} {
+                foreach span [dict get $rows_at $row_y] {
+                    if {[lindex $span 0] <= $side && $side + $reserve_width <= [lindex $span 1]} {
+                        set covered 1
+                    }
+                }
+            }
+            set on_rows [expr {$on_rows && $covered}]
+        }
+        if {$on_rows} {
+            set blockage [odb::dbBlockage_create $block $side $bottom [expr {$side + $reserve_width}] $top]
+            odb::dbIntProperty_create $blockage spare_reserve 1
+            incr reserved
+            break
+        }
+    }
+}
+puts "spares: [format %.2f [expr {double($reserve_width) / $dbu}]] um reserved beside $reserved of [llength $points] clusters"
+if {$reserved != [llength $points]} {
+    error "spares: [expr {[llength $points] - $reserved}] clusters have no rows beside them to reserve"
+}
+
 # Keep repair off the spares
 # Flops stay free, because the tree builder must connect their clock pins
 # and stops on a dont_touch flop.
