@@ -26,33 +26,137 @@ set_clock_latency -$macro_clock_advance $macro_clocks
 # First placement, by which the chains are ordered
 global_placement -timing_driven -density $place_density
 
-# Put each SRAM read-data register beside its pin
-# The banks' 6.62 ns clock-to-output leaves no time for wire, so each
-# register that an SRAM output drives, and any buffer that timing-driven
-# placement put before it, is moved next to that pin on the channel side.
-proc move_beside {net sram x y east} {
-    set moved 0
-    foreach load [$net getITerms] {
-        set cell [$load getInst]
-        if {$cell eq $sram || ![$load isInputSignal]} continue
-        set master [$cell getMaster]
-        set cell_x [expr {$east ? $x : $x - [$master getWidth]}]
-        if {[$master isSequential]} {
-            $cell setLocation $cell_x $y
-            incr moved
-        } elseif {[string match sg13g2_buf_* [$master getName]]} {
-            $cell setLocation $cell_x $y
-            foreach output [$cell getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    incr moved [move_beside [$output getNet] $sram $x $y $east]
-                }
-            }
+# Find the SRAM read-data registers
+# Timing-driven placement may have put buffers between an SRAM output and
+# its register. They are taken out, because the register goes beside the
+# pin. A read that reaches anything but a buffer or a register stops the
+# stage.
+proc read_loads {net} {
+    set registers {}
+    set buffers {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            lappend buffers $cell
+            lassign [read_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] \
+                more_registers more_buffers
+            lappend registers {*}$more_registers
+            lappend buffers {*}$more_buffers
+        } elseif {[get_property $cell is_sequential]} {
+            lappend registers $cell
+        } else {
+            error "place: [get_full_name $net] reaches [get_full_name $pin], which is neither a buffer nor a register"
         }
     }
-    return $moved
+    list $registers $buffers
 }
 
-set moved 0
+set read_registers {}
+set read_buffers {}
+foreach pin [get_pins -of_objects $srams -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lassign [read_loads $net] registers buffers
+    foreach register $registers {
+        lappend read_registers [list [sta::sta_to_db_inst $register] [sta::sta_to_db_pin $pin]]
+    }
+    lappend read_buffers {*}$buffers
+}
+if {[llength $read_buffers]} {
+    remove_buffers $read_buffers
+}
+puts "place: [llength $read_registers] SRAM read-data registers, [llength $read_buffers] buffers before them removed"
+
+# Collect the rows and the sites already held
+# Rows keep the macro halo clear, and the soft blockage over a bank channel
+# is open to these registers.
+set site_pitch [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set held [dict create]
+proc hold_span {left bottom right top} {
+    global rows held
+    foreach row $rows {
+        lassign $row row_y row_left row_right
+        if {$row_y >= $bottom && $row_y < $top && $left < $row_right && $row_left < $right} {
+            dict lappend held $row_y [list $left $right]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    hold_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    hold_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Return the row and site nearest a point where a cell of the width fits
+proc nearest_site {x y width} {
+    global rows held site_pitch row_pitch
+    set sites [expr {int(ceil(double($width) / $site_pitch))}]
+    set best {}
+    foreach row $rows {
+        lassign $row row_y row_left row_right orient
+        set dy [expr {abs($row_y + $row_pitch / 2 - $y)}]
+        if {$best ne "" && $dy >= [lindex $best 0]} continue
+        set spans [lsort -integer -index 0 [expr {[dict exists $held $row_y] ? [dict get $held $row_y] : {}}]]
+        lappend spans [list $row_right $row_right]
+        set wanted [expr {int(round(double($x - $width / 2 - $row_left) / $site_pitch))}]
+        set first 0
+        foreach span $spans {
+            lassign $span span_left span_right
+            set span_left [expr {min($span_left, $row_right)}]
+            set last [expr {($span_left - $row_left) / $site_pitch - $sites}]
+            set site [expr {min(max($wanted, $first), $last)}]
+            if {$site >= $first} {
+                set cell_x [expr {$row_left + $site * $site_pitch}]
+                set distance [expr {abs($cell_x + $width / 2 - $x) + $dy}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $cell_x $row_y $orient]
+                }
+            }
+            if {$span_left == $row_right} break
+            set first [expr {max($first, int(ceil(double($span_right - $row_left) / $site_pitch)))}]
+        }
+    }
+    if {$best eq ""} {
+        error "place: no free site near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+    }
+    lrange $best 1 end
+}
+
+# Place each read-data register against its pin
+# Each register is put on the free site nearest its SRAM pin and held there
+# (FIRM). Left to legalization, a register off the site grid is moved, and
+# legalization moves the cells that it must place out of a soft blockage,
+# which took most registers out of the bank channels.
+set farthest 0.0
+foreach read $read_registers {
+    lassign $read register pin
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    lassign [nearest_site $pin_x $pin_y $width] cell_x cell_y orient
+    $register setOrient $orient
+    $register setLocation $cell_x $cell_y
+    $register setPlacementStatus FIRM
+    hold_span $cell_x $cell_y [expr {$cell_x + $width}] [expr {$cell_y + $row_pitch}]
+    set distance [expr {double(abs($cell_x + $width / 2 - $pin_x) + abs($cell_y + $row_pitch / 2 - $pin_y)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "place: read-data registers placed, farthest %.1f um from its pin" $farthest]
+
+# Put the tie cell of each tied-off SRAM pin beside it
+# The soft blockage keeps a tie cell out of the channel otherwise.
 set ties 0
 set gap [expr {int(($macro_halo + 2.0) * $dbu)}]
 foreach inst [$block getInsts] {
@@ -60,19 +164,11 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
         set pin_box [$iterm getBBox]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set east [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 > $centre_x}]
         set x [expr {$east ? [$box xMax] + $gap : [$box xMin] - $gap}]
-        if {[$iterm isOutputSignal]} {
-            incr moved [move_beside [$iterm getNet] $inst $x $pin_y $east]
-            continue
-        }
-        if {![$iterm isInputSignal]} continue
-
-        # Put the tie cell of a tied-off pin beside it too, because the soft
-        # blockage keeps it out of the channel
         foreach driver [[$iterm getNet] getITerms] {
             set tie [$driver getInst]
             if {$tie eq $inst || ![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
@@ -81,10 +177,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "place: $moved SRAM read-data registers and $ties tie cells moved beside their pins"
+puts "place: $ties tie cells moved beside their SRAM pins"
 
 # Spare cell clusters
+# The cluster search avoids only hard blockages, so each read-data register
+# gets one while the clusters are placed.
+set register_blockages {}
+foreach read $read_registers {
+    set box [[lindex $read 0] getBBox]
+    lappend register_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 source flow/common/spares.tcl
+foreach blockage $register_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains and the scan enable tree
 source flow/common/scan_stitch.tcl
