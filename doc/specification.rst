@@ -551,6 +551,51 @@ advance is an estimate until the tree is built.
 The phase table's clock-to-output is about 5.2 ns at the same slews, so its
 read register, also at the macro, has about 3 ns in hand.
 
+Read register distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM drives its read register alone, over the wire from its pin. Routed
+wires of the top extract to 0.16 fF/um and 0.93 ohm/um, and sign-off adds
+12% of capacitance at the slow corner, which gives 0.18 fF/um. Each micron
+of that wire costs the read the following.
+
+.. table:: Cost of the read wire, slow corner
+
+   ========================================================================  =========
+   Item                                                                      ps per um
+   ========================================================================  =========
+   SRAM clock-to-output, 2.04 ps/fF in the Liberty, with the 5% derate       0.39
+   Register setup through the output transition (2.8 ps/fF, 0.34 ns per ns)  0.17
+   Wire resistance at 300 um (0.5 x 0.93 ohm/um x 0.18 fF/um x 300 um)       0.03
+   Total                                                                     0.59
+   ========================================================================  =========
+
+Of the 1.66 ns in the table above, the derates on the two clock branches
+take 0.15 ns (5% of the SRAM branch's 0.8 ns and of the register branch's
+2.1 ns, run T15) and the tolerance of the advance 0.06 ns. The read also
+keeps the 0.4 ns that the repair of the routed layout holds above zero,
+which leaves 1.05 ns, or about 1,780 um of wire.
+
+The Liberty sets the shorter limit. It characterizes the output up to
+64 fF, which is also the pin's maximum capacitance, and with the register's
+2.6 fF that is 341 um of wire. Repair buffers a longer wire, and a buffer
+costs about 0.4 ns (in run T15 a ``sg13g2_buf_1`` on a read took 0.42 ns
+and raised the register's setup from 0.32 ns to 0.46 ns).
+
+A read register must therefore stand within 300 um of its SRAM pin,
+measured from pin to pin as the Manhattan distance, which leaves 12% for
+the route's detours. The floorplan check holds every SRAM data output to
+this bound.
+
+Placement puts each register that an SRAM output drives, found through any
+buffer, on the free site nearest that pin and holds it there (FIRM). It
+removes those buffers first. The registers then stand 20 um to 27 um from
+their pins, which is the 10 um halo, half a register and at most a few rows.
+The place must not be left to legalization. A register off the site grid is
+a cell that legalization has to move, and it moves such cells out of a soft
+blockage, so in run T15 most registers left the bank channels and stood up
+to 644 um from their pins.
+
 Register-file read
 ~~~~~~~~~~~~~~~~~~
 

@@ -153,7 +153,11 @@ foreach read $read_registers {
     set distance [expr {double(abs($cell_x + $width / 2 - $pin_x) + abs($cell_y + $row_pitch / 2 - $pin_y)) / $dbu}]
     set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "place: read-data registers placed, farthest %.1f um from its pin" $farthest]
+puts [format "place: read-data registers placed, farthest %.1f um from its pin, limit %.1f um" \
+    $farthest $read_register_max_distance]
+if {$farthest > $read_register_max_distance} {
+    error "place: a read-data register lies farther than $read_register_max_distance um from its pin"
+}
 
 # Put the tie cell of each tied-off SRAM pin beside it
 # The soft blockage keeps a tie cell out of the channel otherwise.

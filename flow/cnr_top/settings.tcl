@@ -126,6 +126,11 @@ set supply_pin_length 10.0
 # Placement
 set place_density 0.60
 
+# Read-data registers
+# Each register that an SRAM output drives stands on the free site nearest
+# that pin, and no farther from it than this (Manhattan, pin to pin).
+set read_register_max_distance 300.0
+
 # Spare cells
 # A 12 by 8 grid over the core gives cells of 229.8 um by 246.2 um. Only
 # cells that hold registers of the top get a cluster, and a cluster whose
