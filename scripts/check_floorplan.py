@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan, scan, spare and decap check."""
+"""Floorplan, scan, read-register, spare and decap check."""
 
 import argparse
 import bisect
@@ -504,6 +504,95 @@ def check_layers(design, top_layer, routing_layers, vias, check):
     check.report("routing layers", not above, detail + (f"; above it: {', '.join(above[:5])}" if above else ""))
 
 
+# Read-data registers
+
+REGISTER_MASTER = re.compile(r"sg13g2_s?df\w*$")
+
+
+def read_pin_centres(paths, wanted):
+    """Centre of each pin's shapes in its master's own coordinates, for the masters named."""
+    centres = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            if name not in wanted:
+                continue
+            pins = centres.setdefault(name, {})
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                boxes = [[float(value) for value in box] for box in
+                         re.findall(r"RECT (?:MASK \d+ )?([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", pin.group(2))]
+                if boxes:
+                    pins[pin.group(1)] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    return centres
+
+
+def placed_point(point, component, masters, units):
+    """A point given in a master's own coordinates, on its placed instance."""
+    width, height, _ = masters[component["master"]]
+    box = transform((0, 0, width * units, height * units), (0, 0), component["orient"])
+    x, y, _, _ = transform((point[0] * units, point[1] * units) * 2, (0, 0), component["orient"])
+    return (component["location"][0] + x - box[0], component["location"][1] + y - box[1])
+
+
+def read_paths(design, masters, settings, net_of):
+    """(SRAM, pin, load, load pin, distance in um) for each load behind an SRAM output, through buffers."""
+    components = design["components"]
+    units = design["units"]
+    sram_masters = {settings["bank_master"], settings["table_master"]}
+    centres = read_pin_centres(CELL_LEFS, sram_masters | {item["master"] for item in components.values()
+                                                          if REGISTER_MASTER.match(item["master"])})
+    srams = sorted(name for name, item in components.items() if item["master"] in sram_masters)
+    paths = []
+    for sram in srams:
+        master = components[sram]["master"]
+        for pin, (direction, use) in sorted(masters[master][2].items()):
+            net = net_of.get((sram, pin))
+            if direction != "OUTPUT" or use != "SIGNAL" or net is None:
+                continue
+            start = placed_point(centres[master][pin], components[sram], masters, units)
+            for load, load_pin, _ in follow_loads(design, masters, net_of, net):
+                distance = None
+                if load != "PIN" and components[load]["location"] is not None:
+                    end = placed_point(centres[components[load]["master"]][load_pin], components[load], masters, units)
+                    distance = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
+                paths.append((sram, pin, load, load_pin, distance))
+    return paths
+
+
+def check_read_registers(design, masters, settings, connections, check):
+    try:
+        limit = settings_number(settings, "read_register_max_distance")
+    except ValueError as error:
+        check.report("read register distance", False, str(error))
+        return
+    try:
+        paths = read_paths(design, masters, settings, connections[0])
+    except KeyError as error:
+        check.report("read register distance", False, f"no pin shape or setting for {error}")
+        return
+    problems = [f"{sram}/{pin} drives {load}/{load_pin}" for sram, pin, load, load_pin, _ in paths
+                if load == "PIN" or not REGISTER_MASTER.match(design["components"][load]["master"])]
+    problems += [f"{load} unplaced" for _, _, load, _, distance in paths if load != "PIN" and distance is None]
+    placed = [path for path in paths if path[4] is not None]
+    if not placed:
+        check.report("read register distance", False, "no SRAM output drives a placed register")
+        return
+    farthest = {}
+    for sram, _, _, _, distance in placed:
+        farthest[sram] = max(farthest.get(sram, 0.0), distance)
+    print("note  farthest read register of each SRAM: "
+          + ", ".join(f"{plain(sram).split('.')[0]} {distance:.1f} um" for sram, distance in sorted(farthest.items())),
+          flush=True)
+    worst = max(placed, key=lambda path: path[4])
+    over = [path for path in placed if path[4] > limit]
+    check.report("read register distance", not problems and not over,
+                 f"largest {worst[4]:.1f} um, from {worst[0]}/{worst[1]} to {worst[2]}/{worst[3]}, over {len(placed)} "
+                 f"SRAM data-output pins (limit {limit:g} um)" + (f"; {len(over)} over the limit" if over else "")
+                 + (f"; {faults(problems)}" if problems else ""))
+
+
 # Tiles and regions
 
 TILE_SITES = 80
@@ -960,9 +1049,13 @@ def run(arguments):
     check_chains(design, masters, chain_count, check)
     check_layers(design, limits["routing"]["top_layer"], routing_layers, vias, check)
 
-    # Spares and decap
+    # Inputs and read-data registers
     connections = connectivity(design, masters)
     check_inputs(design, masters, connections, check)
+    if arguments.level == "cnr_top":
+        check_read_registers(design, masters, settings, connections, check)
+
+    # Spares and decap
     try:
         grid = layout_grid(design)
     except ValueError as error:
@@ -1116,8 +1209,8 @@ def move_connection(text, instance, pin, net):
     return text[:header.end()] + token + text[header.end():]
 
 
-def spare_cases(arguments):
-    """Changes that break the spare and decap targets, found from the layout and its settings."""
+def layout_cases(arguments):
+    """Changes that break the spare, decap and read-register targets, found from the layout and its settings."""
     check = Check()
     loaded = load_layout(arguments, check)
     settings = read_settings(os.path.join(arguments.root, "flow", arguments.level, "settings.tcl"))
@@ -1192,11 +1285,23 @@ def spare_cases(arguments):
                                            if item["master"].startswith("sg13g2_decap_") and item["location"]
                                            and tile_of(item["location"], grid) in area})
 
-    return [("a spare removed", remove_spare, "spare count"),
-            ("a cluster moved off its registers", move_cluster, "spare distance"),
-            ("a spare input untied", untie_input, "spare inputs"),
-            ("a cluster's window filled", fill_window, "spare free sites"),
-            (f"the decap of region {region} removed", remove_decap, f"decap {region}")]
+    cases = [("a spare removed", remove_spare, "spare count"),
+             ("a cluster moved off its registers", move_cluster, "spare distance"),
+             ("a spare input untied", untie_input, "spare inputs"),
+             ("a cluster's window filled", fill_window, "spare free sites"),
+             (f"the decap of region {region} removed", remove_decap, f"decap {region}")]
+    if arguments.level != "cnr_top":
+        return cases
+
+    # Move the read-data register nearest its pin south by the limit
+    paths = [path for path in read_paths(design, masters, settings, net_of) if path[4] is not None]
+    nearest = min(paths, key=lambda path: path[4])[2] if paths else None
+    step = int(settings_number(settings, "read_register_max_distance") * units)
+
+    def move_read_register(text):
+        return edit_components(text, moves={nearest: (0, -step)}) if nearest else text
+
+    return cases + [("a read register moved off its pin", move_read_register, "read register distance")]
 
 
 def self_test(arguments):
@@ -1236,11 +1341,11 @@ def self_test(arguments):
         cases = [("a moved pin", move_pin, "pin edges"), ("an upright bank", unturn_bank, "macro orientation"),
                  ("a cell in the keep-out", cell_in_keepout, "keep-out cells"),
                  ("a signal wire on TopMetal1", wire_on_top_metal, "routing layers")] + cases
-    print("self-test: finding the spares and decap regions", flush=True)
+    print("self-test: finding the spares, decap regions and read-data registers", flush=True)
     try:
-        cases += spare_cases(arguments)
+        cases += layout_cases(arguments)
     except ValueError as error:
-        print(f"self-test: FAIL, could not make the spare and decap cases: {error}", flush=True)
+        print(f"self-test: FAIL, could not make the spare, decap and read-register cases: {error}", flush=True)
         failures += 1
     folder = tempfile.mkdtemp(prefix="check_floorplan_")
     try:
@@ -1271,7 +1376,7 @@ def self_test(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan, scan, spare and decap targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan, scan, read-register, spare and decap targets.")
     parser.add_argument("def_file", nargs="?", default="build/cnr_top/place.def")
     parser.add_argument("--level", choices=["cnr_top", "cnr_engine"], default="cnr_top")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
