@@ -772,9 +772,10 @@ value, the slow corner's, is the one counted.
    ``sg13g2_decap_8``  33.77       35.47       36.87
    ``sg13g2_decap_4``  17.07       17.92       18.62
    ==================  ==========  ==========  ==========
- The flow places the decap before detailed
-routing, because decap placed in the fill after routing breaks the kit's
-rule M1.b, and fills the rest of each row with filler cells.
+
+The flow places the decap before detailed routing, because decap placed in
+the fill after routing breaks the kit's rule M1.b, and fills the rest of
+each row with filler cells.
 
 The registers' own clock-edge charge is not counted. It is about four times
 the clock network's in an engine (20.8 mW of internal power against 5.7 mW,
