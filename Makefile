@@ -95,7 +95,8 @@ LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl fl
 ECO_SCRIPTS := flow/common/functional_eco.tcl
 COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl flow/$$*/pin_places.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
-late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
+late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc constraints/reference_register.tcl \
+	$$(MACRO_FILES_$$*) FORCE
 
 # Synthesis
 $(BUILD_ROOT)/%/stamps/synth.sum: $$(RTL_$$*) constraints/%.sdc tools/synth.tcl $$(SYNTH_LIBS_$$*) FORCE

@@ -52,10 +52,15 @@ set_load 0.02 $data_outputs
 # each crossing gets 45% of the period: 3.46 ns at 7.69 ns and 18.0 ns at 40 ns.
 # The engine keeps the other 55% (4.23 ns at 7.69 ns) for its clock-to-output
 # or input setup and the wire to its pin. Budgets count from the mean clock
-# arrival at the engine's registers.
+# arrival at the engine's registers, and once the tree is built from a
+# functional register near it, as at the top.
 source /opt/signoff/sdc.tcl
 set top_share [expr {0.45 * $period}]
 set at_registers [at_mean_arrival clk]
+if {[llength $at_registers] > 2} {
+    source constraints/reference_register.tcl
+    set at_registers [functional_reference $at_registers]
+}
 set_input_delay {*}$at_registers -max $top_share $data_inputs
 set_input_delay {*}$at_registers -min 0.0 $data_inputs
 set_output_delay {*}$at_registers -max $top_share $data_outputs

@@ -57,9 +57,15 @@ set_load 0.020 $test_outputs
 
 # Port budgets
 # Budgets count from the mean clock arrival at the registers, and the stream
-# budgets apply to both directions of each handshake.
+# budgets apply to both directions of each handshake. Once the tree is built,
+# the reference pin is that of a functional register, never a spare or one
+# beside a spare on its clock net, so that a change in metal leaves it alone.
 source /opt/signoff/sdc.tcl
 set at_registers [at_mean_arrival clk]
+if {[llength $at_registers] > 2} {
+    source constraints/reference_register.tcl
+    set at_registers [functional_reference $at_registers]
+}
 
 # Sample stream from the adjacent decimator
 set_input_delay {*}$at_registers -max 3.1 $sample_inputs

@@ -65,7 +65,7 @@ $(HANDOFF)/cnr_top_%.lib: $(HANDOFF_STAMPS)/handoff_timing_%.sum
 
 # Constraints of one mode, resolved on the routed top
 $(HANDOFF_STAMPS)/handoff_sdc_%.sum: $(BUILD_ROOT)/$(call build_of,cnr_top)/eco.odb $(HANDOFF)/cnr_top_slow.spef \
-	flow/common/handoff_sdc.tcl constraints/cnr_top.sdc $(MACRO_FILES_cnr_top) FORCE
+	flow/common/handoff_sdc.tcl constraints/cnr_top.sdc constraints/reference_register.tcl $(MACRO_FILES_cnr_top) FORCE
 	$(call stamp,$(HANDOFF)/cnr_top_$*.sdc,$(HANDOFF)/cnr_top_fast.spef)
 $(HANDOFF)/cnr_top_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.sum
 	$(call unfinish,$<,$@)

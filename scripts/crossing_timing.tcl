@@ -76,7 +76,7 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-set budgets [at_mean_arrival clk]
+set budgets [functional_reference [at_mean_arrival clk]]
 puts "crossing: budgets from [get_full_name [lindex $budgets 3]]"
 puts "crossing: mean clock arrival [mean_clock_arrival clk]"
 

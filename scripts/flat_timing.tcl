@@ -55,7 +55,7 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-set budgets [at_mean_arrival clk]
+set budgets [functional_reference [at_mean_arrival clk]]
 puts "flat: budgets from [get_full_name [lindex $budgets 3]]"
 
 # Read the parasitics again

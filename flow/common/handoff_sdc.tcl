@@ -11,8 +11,9 @@ foreach corner $corners {
 }
 
 # Read the constraints as sign-off reads them in this mode
-# With the tree built, every port budget counts from the register clock pin
-# nearest the mean arrival at both corners, which the written file names.
+# With the tree built, every port budget counts from the clock pin of the
+# functional register nearest the mean arrival at both corners, which the
+# written file names.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
