@@ -591,10 +591,10 @@ Placement puts each register that an SRAM output drives, found through any
 buffer, on the free site nearest that pin and holds it there (FIRM). It
 removes those buffers first. The registers then stand 20 um to 27 um from
 their pins, which is the 10 um halo, half a register and at most a few rows.
-The place must not be left to legalization. A register off the site grid is
-a cell that legalization has to move, and it moves such cells out of a soft
-blockage, so in run T15 most registers left the bank channels and stood up
-to 644 um from their pins.
+The place must not be left to legalization. It has to move a register that
+stands off the site grid, and it keeps such cells out of the channel's soft
+blockage, so in run T15 195 of the 256 bank registers stood below the band,
+up to 644 um from their pins.
 
 Register-file read
 ~~~~~~~~~~~~~~~~~~

@@ -135,9 +135,9 @@ proc nearest_site {x y width} {
 
 # Place each read-data register against its pin
 # Each register is put on the free site nearest its SRAM pin and held there
-# (FIRM). Left to legalization, a register off the site grid is moved, and
-# legalization moves the cells that it must place out of a soft blockage,
-# which took most registers out of the bank channels.
+# (FIRM). Legalization would have to move a register that stands off the
+# site grid, and it keeps the cells that it moves out of the soft blockage
+# over a bank channel, which took most registers out of the channels.
 set farthest 0.0
 foreach read $read_registers {
     lassign $read register pin
