@@ -225,8 +225,13 @@ directions of each handshake. Setup is timed at the slow corner with
 0.23 ns of uncertainty and hold at the fast corner with 0.05 ns, each with
 5% derates. In the constraints, each budget is referenced to the clock pin of
 a register near the mean arrival (``-reference_pin``), which is how the mean
-is expressed once the tree is built. Reset and scan come from the chip's
-reset and test logic beside the block, which gets 40% of the period.
+is expressed once the tree is built. That register is a functional one: of
+the registers whose clock net holds no spare cell, the one whose clock
+arrives nearest the mean at both corners. A change in metal can wire in a
+spare cell but leaves such a register and its clock net as they are, so
+the reference of your constraints stays valid through it. Reset and scan
+come from the chip's reset and test logic beside the block, which gets 40%
+of the period.
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -559,6 +564,15 @@ constraints name (``spare_c012_13/CLK`` in release 1.2,
 ``u_phase_table.word[0]$_DFFE_PP_/CLK`` in 1.1). The GDS, netlist, SPEF and
 Liberty are new. The run record of release 1.2 gives the comparison and the
 files' checksums.
+
+The register of release 1.2 is a spare flop, which a change in metal could
+take. Constraints written since then name only a functional register,
+chosen as Port budgets describes. On the layout with the read-data
+registers at their pins it is ``u_phase_table.request_row[0][1]$_DFFE_PP_/CLK``
+in both modes. On release 1.2's layout the same rule names
+``u_input_port.blocks_complete[2]$_DFFE_PP_/CLK`` in place of the spare
+flop, whose clock arrived 0.4 ps and 0.7 ps from the mean at the slow and
+fast corners, against 0.9 ps at both for the functional register.
 
 .. list-table:: Views
    :header-rows: 1
