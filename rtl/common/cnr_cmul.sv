@@ -46,38 +46,6 @@ module cnr_cmul #(
     end
   end
 
-  // Pass the sample through where the coefficient is 1
-  // The products then load only when the coefficient is not 1, and the
-  // pass-through value only when it is, so that the multipliers stand still
-  // in bypass cycles.
-  if (BYPASS) begin : g_bypass
-    logic        sample_clk;
-    logic [31:0] product_sample;
-    logic        product_bypass;
-
-    assign product_enable = valid_in && !bypass;
-
-    cnr_clock_gate u_sample_gate (
-      .clk      (clk),
-      .enable   (valid_in && bypass),
-      .scan_en  (scan_en),
-      .gated_clk(sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
-      product_sample <= bypass_sample;
-    end
-
-    always_ff @(posedge clk) begin
-      product_bypass <= bypass;
-    end
-
-    assign result_next = product_bypass ? product_sample : {saturate16(result_imag), saturate16(result_real)};
-  end else begin : g_direct
-    assign product_enable = valid_in;
-    assign result_next    = {saturate16(result_imag), saturate16(result_real)};
-  end
-
   // Form the four products
   cnr_clock_gate u_product_gate (
     .clk      (clk),
@@ -87,10 +55,45 @@ module cnr_cmul #(
   );
 
   always_ff @(posedge product_clk) begin
-    real_cosine <= sample_real * cosine;
     imag_sine   <= sample_imag * sine;
     real_sine   <= sample_real * sine;
     imag_cosine <= sample_imag * cosine;
+  end
+
+  // Pass the sample through where the coefficient is 1
+  // The products then load only when the coefficient is not 1, so that the
+  // multipliers stand still in bypass cycles, and the pass-through value
+  // rides in the real-by-cosine register.
+  if (BYPASS) begin : g_bypass
+    logic real_clk;
+    logic product_bypass;
+
+    assign product_enable = valid_in && !bypass;
+
+    cnr_clock_gate u_real_gate (
+      .clk      (clk),
+      .enable   (valid_in),
+      .scan_en  (scan_en),
+      .gated_clk(real_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
+      real_cosine <= bypass ? signed'(bypass_sample) : sample_real * cosine;
+    end
+
+    always_ff @(posedge clk) begin
+      product_bypass <= bypass;
+    end
+
+    assign result_next = product_bypass ? real_cosine : {saturate16(result_imag), saturate16(result_real)};
+  end else begin : g_direct
+    assign product_enable = valid_in;
+
+    always_ff @(posedge product_clk) begin
+      real_cosine <= sample_real * cosine;
+    end
+
+    assign result_next = {saturate16(result_imag), saturate16(result_real)};
   end
 
   // Round each product, then sum and saturate
