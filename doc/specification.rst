@@ -868,9 +868,11 @@ P1
    operand, loaded only when the lane's coefficient is not 1, and the
    pass-through value, loaded only when it is. The coefficient unit gives
    the flag a cycle ahead (``bypass_next``, its ``zero_late``), which is the
-   flag of the same butterfly. In the multiplier, the product registers load
-   only when the coefficient is not 1 and the pass-through register only
-   when it is. The dechirp's multiplier never bypasses, and its instance
+   flag of the same butterfly. In the multiplier, three product registers
+   load only when the coefficient is not 1, and the real-by-cosine register
+   carries the pass-through value in a bypass cycle, in place of release
+   1.2's own pass-through register there. The register count of the engine
+   is unchanged. The dechirp's multiplier never bypasses, and its instance
    leaves out the pass-through path (parameter ``BYPASS`` = 0).
 P2
    The phase register of each lane loads only when the lane's twiddle is
