@@ -69,3 +69,5 @@ before any repair. Records of the runs that decided something:
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
+- Mutants of the release 1.3 RTL, and why the engine's control survivors
+  cannot be caught from the top.
