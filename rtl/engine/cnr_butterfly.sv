@@ -49,12 +49,12 @@ module cnr_butterfly
   logic [3:0][31:0]       result;
   logic [3:0][31:0]       passed;
   logic [3:0][31:0]       product;
-  logic [3:0][3:0]        address_delay [5];
-  logic [3:0][1:0]        select_delay [5];
+  logic [4:0][3:0][3:0]   address_delay;
+  logic [4:0][3:0][1:0]   select_delay;
   logic [4:0]             valid_delay;
   logic [4:0]             delay_enable;
-  logic [3:0][3:0]        address_source [5];
-  logic [3:0][1:0]        select_source [5];
+  logic [4:0][3:0][3:0]   address_source;
+  logic [4:0][3:0][1:0]   select_source;
   logic                   operand_clk;
   logic                   partial_clk;
 

@@ -46,9 +46,9 @@ module cnr_sequencer
 
   logic [1:0]  busy;
   logic [1:0]  pending;
-  logic [2:0]  stage [2];
-  job_t        running [2];
-  job_t        waiting [2];
+  logic [1:0][2:0] stage;
+  job_t [1:0]  running;
+  job_t [1:0]  waiting;
   logic        next_set;
 
   logic        launch_set;

@@ -24,8 +24,8 @@ module cnr_phase_table #(
   localparam int REQUESTS    = 2 * ENGINES;
   localparam int SLOT_BITS   = $clog2(REQUESTS);
 
-  logic [ENGINE_BITS-1:0] request_engine [REQUESTS];
-  logic [4:0]             request_row [REQUESTS];
+  logic [REQUESTS-1:0][ENGINE_BITS-1:0] request_engine;
+  logic [REQUESTS-1:0][4:0]             request_row;
   logic [SLOT_BITS:0]     request_head;
   logic [SLOT_BITS:0]     request_tail;
   logic [SLOT_BITS:0]     request_slot [ENGINES];
