@@ -276,14 +276,14 @@ foreach point $points {
 # Reserve the free sites beside each cluster
 # Repair and the tree's legalization fill every gap in a dense core, so a
 # hard blockage holds the sites east of each cluster, or west where the east
-# is off the rows, until the router's stage takes it away ahead of decap.
+# is off the rows or taken, until the router's stage takes it away ahead of
+# decap.
 set reserve_width [expr {int(ceil(1.2 * $spare_free_sites / [llength $cluster_rows])) * $site_width}]
 set reserved 0
 foreach point $points {
     lassign [footprint_origin {*}$point] left bottom
     set top [expr {$bottom + $footprint_height}]
     foreach side [list [expr {$left + $footprint_width}] [expr {$left - $reserve_width}]] {
-        set centre_x [expr {$side + $reserve_width / 2}]
         set on_rows 1
         for {set index 0} {$index < [llength $cluster_rows]} {incr index} {
             set row_y [expr {$bottom + $index * $row_height}]
@@ -296,6 +296,12 @@ foreach point $points {
                 }
             }
             set on_rows [expr {$on_rows && $covered}]
+        }
+        foreach box $taken {
+            lassign $box x0 y0 x1 y1
+            if {$side < $x1 && $x0 < $side + $reserve_width && $bottom < $y1 && $y0 < $top} {
+                set on_rows 0
+            }
         }
         if {$on_rows} {
             set blockage [odb::dbBlockage_create $block $side $bottom [expr {$side + $reserve_width}] $top]
