@@ -8,8 +8,9 @@ own hazards. Every fault below was shown with a failing case, and the plan
 was fixed before the RTL was written. Rows 18 to 21 come from a second review of
 the plan, whose cases were checked against the design as built. Row 22
 is the change of release 1.1, made after release 1.0 had been handed to
-chip integration, row 23 the layout of release 1.2, and rows 24 to 30 a review of the power
-plan of release 1.3 before its RTL was written. If you change the architecture, review it the same way and
+chip integration, row 23 the layout of release 1.2, rows 24 to 30 a review of the power
+plan of release 1.3 before its RTL was written, and row 31 the findings on
+release 1.2's layout that release 1.3 fixes. If you change the architecture, review it the same way and
 add the result here.
 
 Severity is serious when the case breaks the function, a target or the
@@ -325,3 +326,21 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - P4 names its registers, and the valid bits keep loading in every
        cycle.
      - Testbench run ``workload`` and the register file's assertions
+   * - 31
+     - In run T15 the top's worst setup path (+0.886 ns) was the read of
+       ``ring_banks[2]`` bit 22, whose read register legalization had
+       moved out of the bank channel's soft blockage, 550 um from its pin,
+       with 0.43 ns of wire and repair buffers. 126 of the 320 read
+       registers lay more than 300 um from their pins. The hand-off
+       constraints counted the port budgets from a spare flop
+       (``spare_c012_13``), which a metal change could wire into the
+       design. The decap need followed run T12's clock power.
+     - Minor
+     - Fixed in release 1.3. Each read register is placed on the free site
+       nearest its pin and held there (Baryte-CNR specification, SRAM
+       read), the budgets count from a functional register whose clock net
+       no spare cell shares (Baryte-CNR integration notes), and each
+       region's decap need is derived again from the new power.
+     - The floorplan check's read-register item, seen to fail on run T15's
+       layout and in its self-test, the sign-off command's timing checks,
+       and the decap items of the floorplan check

@@ -997,6 +997,8 @@ Releases
    1.1      ``ROTATOR_ENABLE`` resets to 0 (it reset to 1 in 1.0)  ECO on the routed top of release 1.0
    1.2      Spare cells and decap at both levels, engine views     Both levels from RTL to GDS
             from parasitics at each corner, function of 1.1
+   1.3      Power measures P1 to P7, SRAM read registers held at   Both levels from RTL to GDS
+            their pins, function and abstract of 1.2
    =======  =====================================================  ====================================
 
 In release 1.0 a stream that started before the phase table was loaded was
@@ -1009,3 +1011,10 @@ changed in metal alone, because neither had a spare cell. Release 1.2 lays
 out both levels again from the RTL of release 1.1, which the sources now
 hold, with the spare clusters and decap of Spare cells and Decap above. Its
 function, outline, pins and constraints are those of release 1.1.
+
+Release 1.3 changes the RTL after freeze for the power report of run T15,
+which put half of each engine's power in its registers. It takes the
+measures of Power above, and places each SRAM read-data register against
+its pin (see SRAM read). Its function, schedule, pins, outline and
+constraints are those of release 1.2, and its hand-off constraints count
+the port budgets from a functional register.

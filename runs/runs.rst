@@ -45,6 +45,17 @@ placed at the level, without macros, filler and decap.
    T17     4ef0d77   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
+.. table:: RTL changes after freeze
+
+   =======  ==================  ==============================================  ====================================
+   Release  Commits             Change                                          Reason
+   =======  ==================  ==============================================  ====================================
+   1.1      3bb7f0e, 41631ca    ``ROTATOR_ENABLE`` resets to 0, as a patch in   Design review, row 22
+                                release 1.1 and in the sources from 41631ca
+   1.3      b7d4a64 to 563bcbf  Power measures P1 to P7 (specification,         Power report of run T15: 46.4 mW an
+                                Power)                                          engine, half of it in registers
+   =======  ==================  ==============================================  ====================================
+
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
 sign-off command's (T4 and later). Synthesis slack is the synthesis tool's estimate with wires by fan-out,
 before any repair. Records of the runs that decided something:
