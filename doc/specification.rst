@@ -688,7 +688,7 @@ the detour, and the other half to the change's own gates.
    Level      Worst setup  Budget    Distance    Clusters
    =========  ===========  ========  ==========  ======================================
    Engine     +0.764 ns    0.38 ns   170 um      48, at the centres of an 8 x 6 grid
-   Top        +1.160 ns    0.58 ns   260 um      38, on a 12 x 8 grid (229.8 x 246.2 um)
+   Top        +1.160 ns    0.58 ns   260 um      39, on a 12 x 8 grid (229.8 x 246.2 um)
    =========  ===========  ========  ==========  ======================================
 
 The engine's grid cells are 135 x 163.2 um, so no point of its core is more
@@ -698,7 +698,8 @@ free place nearest to the centre of those registers where the cell's centre
 falls on a macro, an engine, the keep-out or a halo. A cluster may stand in
 a bank channel, as the banks' read registers do. The top's count follows
 from its placement, and the layout stops if it differs from the count
-above. Distances are Manhattan, between placed origins, with a cluster at
+above. It was 38 in release 1.2 and is 39 from release 1.3, whose read
+registers at the bank pins put registers into one more grid cell. Distances are Manhattan, between placed origins, with a cluster at
 the mean of its spares' origins. The clusters take 17,159 um2 of cell area
 in an engine (2.1% of its cells) and 13,584 um2 at the top.
 
@@ -706,7 +707,11 @@ Beside each cluster the layout keeps 40 free sites (19.2 um of row) inside
 the cluster's bounding box grown by 10 um. They hold the buffers of a change,
 such as four ``sg13g2_buf_4`` or two ``sg13g2_dlygate4sd3_1`` and a
 ``sg13g2_buf_4``, without moving any other cell. Decap never takes them, and
-filler there is removed by the change.
+filler there is removed by the change. Placement holds them with a hard
+blockage of 16 sites by the cluster's three rows beside each cluster, east
+of it or west where the east is taken, because repair and the clock tree's
+legalization fill every gap of the engine's dense core. The router's stage
+removes the blockage just before decap goes in.
 
 Decap
 ~~~~~
