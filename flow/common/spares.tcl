@@ -275,45 +275,68 @@ foreach point $points {
 
 # Reserve the free sites beside each cluster
 # Repair and the tree's legalization fill every gap in a dense core, so a
-# hard blockage holds the sites east of each cluster, or west where the east
-# is off the rows or taken, until the router's stage takes it away ahead of
-# decap.
-set reserve_width [expr {int(ceil(1.2 * $spare_free_sites / [llength $cluster_rows])) * $site_width}]
-set reserved 0
-foreach point $points {
-    lassign [footprint_origin {*}$point] left bottom
-    set top [expr {$bottom + $footprint_height}]
-    foreach side [list [expr {$left + $footprint_width}] [expr {$left - $reserve_width}]] {
-        set on_rows 1
-        for {set index 0} {$index < [llength $cluster_rows]} {incr index} {
-            set row_y [expr {$bottom + $index * $row_height}]
-            set covered 0
-            if {[dict exists $rows_at $row_y]} {
-                foreach span [dict get $rows_at $row_y] {
-                    if {[lindex $span 0] <= $side && $side + $reserve_width <= [lindex $span 1]} {
-                        set covered 1
-                    }
+# hard blockage holds the sites beside each cluster until the router's
+# stage takes it away ahead of decap. It stands east of the cluster, else
+# west, else on the row above or below, wherever the rows are free.
+set reserve_sites [expr {int(ceil(1.2 * $spare_free_sites))}]
+set reserve_width [expr {int(ceil(double($reserve_sites) / [llength $cluster_rows])) * $site_width}]
+set strip_width [expr {$reserve_sites * $site_width}]
+
+proc box_free {x0 y0 x1 y1} {
+    global rows_at taken row_height
+    for {set y $y0} {$y < $y1} {incr y $row_height} {
+        set covered 0
+        if {[dict exists $rows_at $y]} {
+            foreach span [dict get $rows_at $y] {
+                if {[lindex $span 0] <= $x0 && $x1 <= [lindex $span 1]} {
+                    set covered 1
                 }
             }
-            set on_rows [expr {$on_rows && $covered}]
         }
-        foreach box $taken {
-            lassign $box x0 y0 x1 y1
-            if {$side < $x1 && $x0 < $side + $reserve_width && $bottom < $y1 && $y0 < $top} {
-                set on_rows 0
-            }
+        if {!$covered} {
+            return 0
         }
-        if {$on_rows} {
-            set blockage [odb::dbBlockage_create $block $side $bottom [expr {$side + $reserve_width}] $top]
+    }
+    foreach box $taken {
+        lassign $box left bottom right top
+        if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set reserved 0
+set unreserved {}
+set cluster 0
+foreach point $points {
+    lassign [footprint_origin {*}$point] left bottom
+    set right [expr {$left + $footprint_width}]
+    set top [expr {$bottom + $footprint_height}]
+    set strip_left [expr {$left + ($footprint_width - $strip_width) / $site_width / 2 * $site_width}]
+    set candidates [list \
+        [list $right $bottom [expr {$right + $reserve_width}] $top] \
+        [list [expr {$left - $reserve_width}] $bottom $left $top] \
+        [list $strip_left $top [expr {$strip_left + $strip_width}] [expr {$top + $row_height}]] \
+        [list $strip_left [expr {$bottom - $row_height}] [expr {$strip_left + $strip_width}] $bottom]]
+    set found 0
+    foreach box $candidates {
+        if {[box_free {*}$box]} {
+            set blockage [odb::dbBlockage_create $block {*}$box]
             odb::dbIntProperty_create $blockage spare_reserve 1
             incr reserved
+            set found 1
             break
         }
     }
+    if {!$found} {
+        lappend unreserved [format %03d $cluster]
+    }
+    incr cluster
 }
-puts "spares: [format %.2f [expr {double($reserve_width) / $dbu}]] um reserved beside $reserved of [llength $points] clusters"
-if {$reserved != [llength $points]} {
-    error "spares: [expr {[llength $points] - $reserved}] clusters have no rows beside them to reserve"
+puts "spares: $reserve_sites sites reserved beside $reserved of [llength $points] clusters"
+if {[llength $unreserved]} {
+    puts "spares: no free rows to reserve beside clusters $unreserved, which keep only the sites that placement leaves"
 }
 
 # Keep repair off the spares
