@@ -733,8 +733,8 @@ drop the static analysis checks. A region's need is therefore
    C = Q / dV,  Q = P_clock / (V x f)
 
 with P_clock the power of the region's clock network on the workload
-(internal and switching, from the sign-off command's power report of run
-T12 at the typical corner), V = 1.2 V, f = 130 MHz and dV = 84 mV. The droop
+(internal and switching, from the sign-off command's power report at the
+typical corner, runs T18 and T19 since release 1.3), V = 1.2 V, f = 130 MHz and dV = 84 mV. The droop
 counts at the slow corner, where the same switched capacitance moves 1.08 /
 1.2 of that charge, so the need is taken at 0.9 Q and the decap at its
 slow-corner capacitance.
@@ -751,17 +751,22 @@ tile is less than the grid's stripe pitch of 50.4 um, so decap and load then
 share the rails between two stripes. Regions can overlap, and a decap cell
 counts for each region that reaches it.
 
-.. table:: Decap need of each region, from run T12
+.. table:: Decap need of each region, release 1.3 (engine run T18, top run T19)
 
-   =========  ===========  =====  ============  ===================  ========
-   Level      Region       Tiles  P_clock (mW)  0.9 Q at slow (pC)   Need (pF)
-   =========  ===========  =====  ============  ===================  ========
-   Engine     regfile      246    1.70          9.83                 117.0
-   Engine     butterfly    156    2.03          11.70                139.3
-   Engine     clock_gates  45     1.35          7.79                 92.7
-   Top        logic        450    4.40          25.36                301.9
-   Top        clock_gates  50     1.25          7.19                 85.6
-   =========  ===========  =====  ============  ===================  ========
+   ======  ===========  =====  ============  ==================  =========  ================
+   Level   Region       Tiles  P_clock (mW)  0.9 Q at slow (pC)  Need (pF)  Release 1.2 (pF)
+   ======  ===========  =====  ============  ==================  =========  ================
+   Engine  regfile      265    2.04          11.77               140.1      117.0
+   Engine  butterfly    168    1.79          10.34               123.1      139.3
+   Engine  clock_gates  71     1.90          10.94               130.3      92.7
+   Top     logic        516    2.62          15.14               180.3      301.9
+   Top     clock_gates  58     0.96          5.55                66.1       85.6
+   ======  ===========  =====  ============  ==================  =========  ================
+
+The engine's register-file and clock-gate regions need more than in release
+1.2, because release 1.3's 31 new gates and their branches stand there, and
+the butterfly and the top need less, because fewer registers are clocked in
+every cycle.
 
 The floorplan check prints these figures from a sign-off power report and
 the layout that it belongs to, with ``--plan``.

@@ -233,7 +233,7 @@ set decap_regions {
     logic {unit *}
     clock_gates {cell sg13g2_slgcp_1}
 }
-set decap_need {logic 301.9 clock_gates 85.6}
+set decap_need {logic 180.3 clock_gates 66.1}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's
