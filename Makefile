@@ -319,6 +319,11 @@ power-breakdown:
 	done; \
 	exit $$status
 
+# Power of each measure's register groups against release 1.2's run T15
+.PHONY: power-measures
+power-measures: power-breakdown
+	python3 scripts/power_measures.py runs/power/t15_cnr_engine_groups.csv $(POWER_DIR)/cnr_engine_groups.csv
+
 # Run every check, and fail if any fails
 checks:
 	@status=0; \
@@ -384,7 +389,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory compare-hier-timing || status=1; \
-	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory power-measures || status=1; \
 	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \

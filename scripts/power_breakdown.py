@@ -97,17 +97,23 @@ def assign_units(netlist, cells, clock_cells, level):
             units[instance] = "clock tree"
         else:
             units[instance] = unit_of(instance)
+    feeds = {}
     for instance, unit in list(units.items()):
         if unit is not None:
             continue
         votes = collections.Counter()
+        groups = collections.Counter()
         for target, _pin in gate_netlist.fanout(netlist, cells, gate_netlist.output_nets(netlist, cells, instance)):
             votes[units.get(target) or (level if target else "output ports")] += 1
+            if target and cells[netlist.masters[target]].sequential:
+                groups[gate_netlist.register_group(target)] += 1
         if votes:
             units[instance] = votes.most_common(1)[0][0]
         else:
             units[instance] = level
-    return units
+        if groups:
+            feeds[instance] = groups.most_common(1)[0][0]
+    return units, feeds
 
 
 def gate_of(netlist, cells, instance, pin):
@@ -145,7 +151,10 @@ def run(arguments):
 
     frequency = 1e3 / arguments.period_ns * 1e6
     clock_cells = clock_network(netlist, cells)
-    units = assign_units(netlist, cells, clock_cells, arguments.top)
+    units, feeds = assign_units(netlist, cells, clock_cells, arguments.top)
+    fed = collections.Counter()
+    for instance, group in feeds.items():
+        fed[group] += power[instance]
     total = sum(power.values())
 
     # Sum by unit and kind of cell
@@ -219,13 +228,13 @@ def run(arguments):
     with open(arguments.out_groups, "w", newline="") as target:
         writer = csv.writer(target)
         writer.writerow(["register", "unit", "flops", "gates", "clocked_pct", "bit_changes_pct", "power_mw",
-                         "uw_per_flop", "clock_pin_share_pct"])
+                         "uw_per_flop", "clock_pin_share_pct", "logic_mw"])
         for name, group in group_rows:
             flops = group["flops"]
             writer.writerow([name, group["unit"], flops, len(group["gates"]),
                              f"{100.0 * group['clocked'] / flops:.1f}", f"{100.0 * group['changes'] / flops:.1f}",
                              f"{group['power'] * 1e3:.3f}", f"{group['power'] * 1e6 / flops:.2f}",
-                             f"{100.0 * group['capacitance'] / sink_capacitance:.2f}"])
+                             f"{100.0 * group['capacitance'] / sink_capacitance:.2f}", f"{fed[name] * 1e3:.3f}"])
 
     # Report the largest
     print(f"power_breakdown: {total * 1e3:.2f} mW in {len(netlist.masters)} instances", flush=True)
