@@ -183,6 +183,11 @@ if {$west_area > 0 && $east_area > 0} {
 set group_width [expr {2 * $engine_width + $table_span_x + $table_pin_gap + $table_back_gap}]
 set strip_room [expr {$core_right - $core_left - $group_width}]
 set engine0_x [snap [expr {$core_left + $west_strip_share * $strip_room}] $site_width]
+if {[info exists west_strip_fixed]} {
+    puts [format "floorplan: west strip held at %.2f um, against %.2f um from the share" \
+        $west_strip_fixed [expr {$engine0_x - $core_left}]]
+    set engine0_x [snap [expr {$core_left + $west_strip_fixed}] $site_width]
+}
 set engine_y [expr {$core_bottom + $south_strip}]
 set table_x [expr {$engine0_x + $engine_width + $table_pin_gap}]
 set engine1_x [snap [expr {$table_x + $table_span_x + $table_back_gap}] $site_width]

@@ -90,6 +90,10 @@ set table_back_gap 40.0
 set west_units {u_input_port u_dechirp}
 set east_units {u_output_unit}
 set west_strip_share 0.75
+# The west strip is held at release 1.2's width (0.65 of the room, from that
+# release's cells), because the TopMetal1 stripes, and with them the supply
+# pins on the north edge, follow the engines and the table.
+set west_strip_fixed 193.44
 set macro_halo 10.0
 set row_min_width 40.0
 
