@@ -688,7 +688,7 @@ the detour, and the other half to the change's own gates.
    Level      Worst setup  Budget    Distance    Clusters
    =========  ===========  ========  ==========  ======================================
    Engine     +0.764 ns    0.38 ns   170 um      48, at the centres of an 8 x 6 grid
-   Top        +1.160 ns    0.58 ns   260 um      39, on a 12 x 8 grid (229.8 x 246.2 um)
+   Top        +1.160 ns    0.58 ns   260 um      38, on a 12 x 8 grid (229.8 x 246.2 um)
    =========  ===========  ========  ==========  ======================================
 
 The engine's grid cells are 135 x 163.2 um, so no point of its core is more
@@ -698,8 +698,8 @@ free place nearest to the centre of those registers where the cell's centre
 falls on a macro, an engine, the keep-out or a halo. A cluster may stand in
 a bank channel, as the banks' read registers do. The top's count follows
 from its placement, and the layout stops if it differs from the count
-above. It was 38 in release 1.2 and is 39 from release 1.3, whose read
-registers at the bank pins put registers into one more grid cell. Distances are Manhattan, between placed origins, with a cluster at
+above. It is 38 in releases 1.2 and 1.3. A layout of release 1.3 whose
+engines stood 3.36 um west of release 1.2's had 39. Distances are Manhattan, between placed origins, with a cluster at
 the mean of its spares' origins. The clusters take 17,159 um2 of cell area
 in an engine (2.1% of its cells) and 13,584 um2 at the top.
 

@@ -151,7 +151,7 @@ set spare_cluster_rows 3
 set spare_columns 12
 set spare_rows 8
 set spare_occupied_only 1
-set spare_clusters 39
+set spare_clusters 38
 set spare_max_distance 260.0
 
 # Sites kept free beside each cluster for an ECO's buffers
