@@ -220,6 +220,10 @@ set route_end_iteration 64
 set antenna_ratio_margin 30
 set antenna_rounds 3
 set antenna_guard_blocks [list $engine_master]
+# Run T22 found one SRAM address net at ratio 270 on Metal2 under its pin,
+# which the flow's check does not count, so every SRAM input that logic
+# drives gets a diode too.
+set antenna_guard_inputs [list $bank_master $table_master]
 
 # Decap
 # Decap goes in before global routing, region by region. The core is cut

@@ -50,6 +50,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Guard the logic-driven inputs of the masters named in antenna_guard_inputs
+# The router can end a long lower-metal wire on an SRAM pin whose gate area
+# the LEF gives on a higher layer, which the flow's antenna check leaves out
+# and sign-off counts. Tied pins have their tie cell beside them.
+if {[info exists antenna_guard_inputs]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $antenna_guard_inputs} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                continue
+            }
+            set tied 0
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                lassign [$iterm getAvgXY] found x y
+                lappend guarded [list $net $x $y]
+            }
+        }
+    }
+}
+
 # Place a diode at each, inside the core, for the legalizer to settle
 set core [$block getCoreArea]
 set index 0
