@@ -107,12 +107,13 @@ def assign_units(netlist, cells, clock_cells, level):
             votes[units.get(target) or (level if target else "output ports")] += 1
             if target and cells[netlist.masters[target]].sequential:
                 groups[gate_netlist.register_group(target)] += 1
+        # Break ties by name, so that every run attributes alike
         if votes:
-            units[instance] = votes.most_common(1)[0][0]
+            units[instance] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
         else:
             units[instance] = level
         if groups:
-            feeds[instance] = groups.most_common(1)[0][0]
+            feeds[instance] = min(groups.items(), key=lambda item: (-item[1], item[0]))[0]
     return units, feeds
 
 
