@@ -819,12 +819,12 @@ changes, read from the workload's activity.
    Unit                Registers     Logic        All
    ==================  ============  ===========  ==========
    Butterfly           10.31 mW      10.24 mW     20.60 mW
-   Register file       6.42 mW       2.62 mW      9.22 mW
+   Register file       6.36 mW       2.62 mW      9.16 mW
    Clock tree                                     6.36 mW
    Coefficients        3.63 mW       2.50 mW      6.20 mW
    Sequencer           0.97 mW       0.05 mW      1.02 mW
    Phase buffer        0.74 mW       0.04 mW      0.81 mW
-   Other                                          2.21 mW
+   Other                                          2.27 mW
    ==================  ============  ===========  ==========
 
 The butterfly issues in 79.2% of the workload's cycles, and its pipeline
