@@ -52,6 +52,71 @@ define equivalence
 	cd $$(realpath $(BUILD_ROOT)/$(1)/equiv) && eqcheck --config job.yaml
 endef
 
+# Equivalence of the RTL with a release's RTL
+# $(1) is the build, a level or a unit, whose module level_top names, $(2)
+# the release's sources, $(3) the sources under test, $(4) the work folder,
+# $(5) the reset as a map of port and asserted value, $(6) its length in
+# clocks, $(7) the release and $(8) the folder of the sources under test.
+# eqcheck reads word-level cells only in the first design, so the sources
+# under test go in as generic gates from gatesyn, which a first job proves
+# equal to their own reference. The second job compares them with the
+# release. Registers are free and both designs start from the reset, because
+# a release may gate, split or hold registers that the other loads in every
+# cycle. A library clock gate counts as the enable of its flip-flops. The
+# gates keep the declaration of the removed scan_out with no driver, which
+# eqcheck refuses, so sed takes it out. A unit has no scan_out, and both
+# tools only warn of that.
+release_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/$(2).v', 'in/$(2).v.boxes']" \
+	"  - ['in/current.gates.v', 'in/$(2).v.boxes']" \
+	"verilog_design1_top: $(call level_top,$(1))" \
+	"verilog_design2_top: $(call level_top,$(1))" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))))]" \
+	"mode: reset" \
+	"registers: free" \
+	"reset: $(strip $(3))" \
+	"reset_cycles: $(4)" \
+	"unset_registers: fixed" \
+	"clock: [clk]" \
+	"clock_gates: as_enables" \
+	"constants: {scan_en: 0}" \
+	"golden_x: dont_care" \
+	"coarse_cells: true" \
+	"fine_cells: both" \
+	"threads: $(THREADS)" \
+	"budget_wall_s: $(RELEASE_BUDGET)" \
+	"report_json: $(2).json" \
+	"log_file: $(2).log" \
+	"trace_vcd: $(2).vcd"
+
+release_reference = gatesyn ref --top $(call level_top,$(1)) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))) \
+	$(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out \
+	--findings $(2).findings -o $(2).v $(3)
+
+define release_equivalence
+	@rm -rf $(4)
+	@mkdir -p $(4)/in
+	$(call release_reference,$(1),$(4)/in/release,$(2))
+	$(call release_reference,$(1),$(4)/in/current,$(3))
+	@cmp -s $(4)/in/release.v.boxes $(4)/in/current.v.boxes || \
+		{ echo "equiv-release: the boxes' ports differ from the release's, so $(1) cannot be compared with them as boxes"; exit 1; }
+	LEVEL=$(call level_top,$(1)) THREADS=$(THREADS) LIBS="$(CELL_LIB_SLOW) $(SYNTH_LIBS_$(1))" \
+	BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(3)" GATES_FILE=$(4)/in/current.gates.v \
+	gatesyn tools/generic_gates.tcl 2>&1 | tee $(4)/gates.log
+	sed -i -e '/^module $(call level_top,$(1))(/,/^endmodule/ { s/, scan_out\b//; /^  output \(\[[0-9]*:0\] \)\?scan_out;$$/d }' \
+		$(4)/in/current.gates.v
+	$(call release_job,$(1),current,$(5),$(6)) > $(4)/current.yaml
+	$(call release_job,$(1),release,$(5),$(6)) > $(4)/release.yaml
+	cd $$(realpath $(4)) && status=0 && \
+	{ eqcheck resets --config release.yaml --design 1 > resets_release.txt || status=1; } && \
+	{ eqcheck resets --config release.yaml --design 2 > resets_current.txt || status=1; } && \
+	{ eqcheck --config current.yaml || status=1; } && \
+	{ eqcheck --config release.yaml || status=1; } && \
+	cd $(CURDIR) && python3 tools/release_summary.py --level $(1) --release $(7) --source $(8) --work $(4) \
+	$(addprefix --macro-lib ,$(SYNTH_LIBS_$(1))) | tee $(4)/summary.txt && exit $$status
+endef
+
 # Simulator
 # The rules below must not become make's default goal, so the goal is
 # cleared again after them and make takes the Makefile's first target.
