@@ -235,6 +235,70 @@ equiv: $(BUILD_ROOT)/$(LEVEL)/$(call last_stage,$(LEVEL)).odb
 	$(call layout,$(LEVEL),flow/common/netlist.tcl,STAGE=$(call last_stage,$(LEVEL)))
 	$(call equivalence,$(LEVEL),$(call last_stage,$(LEVEL)))
 
+# Prove the RTL equal to a release's at the ports, after a reset
+# The release's RTL comes from the repository's history. EQUIV_SOURCE is the
+# folder whose rtl/ is compared with it, the checkout by default. Without
+# LEVEL on the command line both levels are compared, the top with its
+# engines as boxes.
+# The reset passes one register in the engine and three at the top, so it
+# is held for its minimum length of one clock and as many clocks more,
+# which puts every register that has a reset at its reset value (Baryte-CNR
+# interface, Reset).
+RELEASE_REF ?= 05a9187
+EQUIV_SOURCE ?= .
+RELEASE_BUDGET ?= 1800
+RELEASE_DIR := $(BUILD_ROOT)/release_equiv
+RELEASE_RESET_cnr_engine := {rst_n: 0}
+RELEASE_RESET_CYCLES_cnr_engine := 2
+RELEASE_RESET_cnr_top := {rst_n: 0}
+RELEASE_RESET_CYCLES_cnr_top := 4
+RELEASE_FOLDERS_cnr_engine := common engine
+
+# Compare the top unit by unit where the whole top gets no answer
+# (RELEASE_BY_UNIT=1). Each unit takes the reset pipeline's reset, asserted
+# high, at its next clock. The top's own logic and its reset pipeline are
+# compared with every unit and engine as a box (cnr_top_glue).
+RELEASE_UNITS := cnr_input_port cnr_dechirp cnr_input_ring cnr_bank cnr_scheduler cnr_bank_switch \
+	cnr_phase_table cnr_phase_ram cnr_output_unit
+TOP_cnr_top_glue := cnr_top
+BLACKBOXES_cnr_top_glue := cnr_engine $(RELEASE_UNITS)
+SYNTH_LIBS_cnr_top_glue := $(SYNTH_LIBS_cnr_top)
+RELEASE_RESET_cnr_top_glue := {rst_n: 0}
+RELEASE_RESET_CYCLES_cnr_top_glue := 4
+$(foreach unit,$(RELEASE_UNITS),$(eval SYNTH_LIBS_$(unit) := $(SYNTH_LIBS_cnr_top)) \
+	$(eval RELEASE_RESET_$(unit) := {reset: 1})$(eval RELEASE_RESET_CYCLES_$(unit) := 1))
+release_builds_cnr_engine := cnr_engine
+release_builds_cnr_top = $(if $(RELEASE_BY_UNIT),cnr_top_glue $(RELEASE_UNITS),cnr_top)
+release_levels = $(if $(filter file default,$(origin LEVEL)),$(LEVELS),$(LEVEL))
+release_folders = $(or $(RELEASE_FOLDERS_$(1)),common engine top)
+rtl_of = $(sort $(wildcard $(1)/rtl/*/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard $(foreach folder,$(2),$(1)/rtl/$(folder)/*.sv))))
+release_rtl = $(call rtl_of,$(RELEASE_DIR)/source,$(call release_folders,$(1)))
+current_rtl = $(call rtl_of,$(EQUIV_SOURCE),$(call release_folders,$(1)))
+RELEASE_BUILDS := cnr_engine cnr_top cnr_top_glue $(RELEASE_UNITS)
+
+# Extract the release first, since a make that is running may not see
+# files that a recipe has just written
+.PHONY: equiv-release $(RELEASE_BUILDS:%=equiv-release-%)
+equiv-release:
+	rm -rf $(RELEASE_DIR)/source
+	mkdir -p $(RELEASE_DIR)/source
+	git archive $(RELEASE_REF) rtl | tar -x -C $(RELEASE_DIR)/source
+	git rev-parse --verify $(RELEASE_REF)^{commit} > $(RELEASE_DIR)/source/commit
+	@status=0; \
+	for build in $(foreach level,$(release_levels),$(release_builds_$(level))); do \
+		$(MAKE) --no-print-directory equiv-release-$$build || status=1; \
+	done; \
+	exit $$status
+
+$(RELEASE_BUILDS:%=equiv-release-%): equiv-release-%:
+	@test "$$(cat $(RELEASE_DIR)/source/commit)" = "$$(git rev-parse --verify $(RELEASE_REF)^{commit})" || \
+		{ echo "equiv-release: release $(RELEASE_REF) is not extracted, run make equiv-release"; exit 1; }
+	@test -n "$(strip $(call release_rtl,$*))" || { echo "equiv-release: no RTL of release $(RELEASE_REF)"; exit 1; }
+	@test -n "$(strip $(call current_rtl,$*))" || { echo "equiv-release: no RTL in $(EQUIV_SOURCE)/rtl"; exit 1; }
+	$(call release_equivalence,$*,$(call release_rtl,$*),$(call current_rtl,$*),$(RELEASE_DIR)/$*, \
+	$(RELEASE_RESET_$*),$(RELEASE_RESET_CYCLES_$*),$(RELEASE_REF),$(EQUIV_SOURCE))
+
 # Shortcuts
 .PHONY: synth-engine synth-top ci-flow clean
 synth-engine: $(BUILD_ROOT)/cnr_engine/synth.v
