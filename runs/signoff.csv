@@ -15,16 +15,16 @@ cnr_engine,timed_endpoints,27914
 cnr_engine,wire_length_um,2.27699e+06
 cnr_top,bench_block_cycles,1636
 cnr_top,bench_max_source_fifo,709
-cnr_top,cell_area_um2,324994
+cnr_top,cell_area_um2,331299
 cnr_top,core_area_um2,5.42982e+06
 cnr_top,die_area_um2,5.49341e+06
-cnr_top,energy_per_block_nj,1216.14
+cnr_top,energy_per_block_nj,1218.75
 cnr_top,excepted_endpoints,0
 cnr_top,exceptions,1
-cnr_top,hold_slack_ns,0.064839
+cnr_top,hold_slack_ns,0.064854
 cnr_top,period_ns,7.69
-cnr_top,power_mw,96.6664
-cnr_top,setup_slack_ns,1.06527
+cnr_top,power_mw,96.8735
+cnr_top,setup_slack_ns,1.36851
 cnr_top,synth_cells,12922
-cnr_top,timed_endpoints,14516
-cnr_top,wire_length_um,1.89003e+06
+cnr_top,timed_endpoints,14510
+cnr_top,wire_length_um,1.89477e+06
