@@ -10,17 +10,17 @@ to the range FFT from its east edge, on one 130 MHz clock. The top level
 Baryte-CNR interface, and the sizes are derived in Baryte-CNR specification,
 Sizes and margins.
 
-These notes describe release 1.2. Its function is that of release 1.1,
-whose only change from release 1.0 is the reset value of
-``ROTATOR_ENABLE`` (see Start-up). Release 1.2 lays out both levels again,
-with spare cells and decap, and keeps the pins, outline and constraints of
-release 1.1, so its GDS replaces release 1.1's in your floorplan (see Views
-and corners). Run T15 gave SIGNOFF PASS at both levels from a clean
-checkout, and run T16 passed the release bars at both. Every figure below
+These notes describe release 1.3. Its function is that of release 1.2
+and 1.1, whose only change from release 1.0 is the reset value of
+``ROTATOR_ENABLE`` (see Start-up). Release 1.3 takes 19% of the power out
+(see Power) and keeps the pins, outline, supplies and constraints of
+release 1.2, so its GDS replaces release 1.2's in your floorplan (see Views
+and corners). Run T23 gave SIGNOFF PASS at both levels from a clean
+checkout, and run T24 passed the release bars at both. Every figure below
 names the run it comes from, as listed in the runs table of Runs. A figure
 comes from the sign-off command's reports of that run unless the text gives
 it as the layout flow's. Figures of runs T4 to T9 belong to the layouts of
-release 1.0 and are given where release 1.2 was not measured again.
+release 1.0 and are given where release 1.3 was not measured again.
 
 Outline and keep-out
 --------------------
@@ -121,14 +121,14 @@ the workload at the typical corner (1.20 V).
    ==========================  =====  ========  =======  =====  ==========
    Level                       Rail   Drop      mV       Limit  Run
    ==========================  =====  ========  =======  =====  ==========
-   ``cnr_top``                 VDD    0.426%    5.11     2.0%   T15
-   ``cnr_top``                 VSS    0.513%    6.15     2.0%   T15
-   ``cnr_engine``              VDD    0.078%    0.93     1.0%   T15
-   ``cnr_engine``              VSS    0.074%    0.88     1.0%   T15
-   Block, levels added         VDD    0.504%    6.04     3%     T15
-   Block, levels added         VSS    0.587%    7.03     3%     T15
-   Left to the chip            VDD    2.496%    29.96           T15
-   Left to the chip            VSS    2.413%    28.97           T15
+   ``cnr_top``                 VDD    0.335%    4.02     2.0%   T23
+   ``cnr_top``                 VSS    0.418%    5.02     2.0%   T23
+   ``cnr_engine``              VDD    0.096%    1.15     1.0%   T23
+   ``cnr_engine``              VSS    0.064%    0.76     1.0%   T23
+   Block, levels added         VDD    0.431%    5.17     3%     T23
+   Block, levels added         VSS    0.482%    5.78     3%     T23
+   Left to the chip            VDD    2.569%    30.83           T23
+   Left to the chip            VSS    2.518%    30.22           T23
    ==========================  =====  ========  =======  =====  ==========
 
 The last two rows are the share of the 3% that the block's measured drop
@@ -188,11 +188,11 @@ your registers and the block's comes out of the budgets in Port budgets.
      - 0.559 ns
      - T4
 
-The table gives release 1.0's layout. On release 1.2's (run T15, the
+The table gives release 1.0's layout. On release 1.3's (run T23, the
 project's clock-tree check) the mean arrival at the top's registers is
-2.169 ns at the slow corner and 1.001 ns at the fast, with 0.207 ns and
-0.103 ns of skew among them, and an engine's insertion is 1.217 ns and
-0.540 ns. The SRAM clock pins run 1.467 ns (slow) and 0.642 ns (fast)
+2.155 ns at the slow corner and 0.958 ns at the fast, with 0.168 ns and
+0.095 ns of skew among them, and an engine's insertion is 1.253 ns and
+0.553 ns. The SRAM clock pins run 1.398 ns (slow) and 0.572 ns (fast)
 ahead of the top's registers.
 
 The nine SRAMs are clocked from a branch of their own, which parts from the
@@ -203,8 +203,10 @@ the block, and you see it at the pin only as the second buffer. Its figures
 are the flow's, at the clock-tree stage with wires estimated from the
 placement, and are therefore estimates. The sign-off timing of the same run
 covers the SRAM paths with extracted wires. Its worst setup path, +1.161 ns
-at the slow corner in run T6 and +0.886 ns in run T15, is a ring bank's
-read.
+at the slow corner in run T6 and +0.886 ns in run T15, was a ring bank's
+read. Release 1.3 holds each read register on the free site nearest its
+pin, 27 um at the farthest, and the worst read is +1.369 ns in flat timing
+of run T23, below the top's worst path.
 
 .. table:: SRAM early branch (flow, clock-tree stage)
 
@@ -425,15 +427,15 @@ The chains are stitched by location in the layout. The RTL ties every
    Chains              ``scan_in`` and      Logic                  Flops each    Run
                        ``scan_out`` bits
    ==================  ===================  =====================  ============  ==========
-   4                   0 to 3               ``engines[0]``         1,374         T15, flow
-   4                   4 to 7               ``engines[1]``         1,374         T15, flow
-   4                   8 to 11              the top's own logic    638           T15, flow
+   4                   0 to 3               ``engines[0]``         1,374         T23, flow
+   4                   4 to 7               ``engines[1]``         1,374         T23, flow
+   4                   8 to 11              the top's own logic    629 to 630    T23, flow
    ==================  ===================  =====================  ============  ==========
 
-The chains do not invert. There are 13,544 scan flops in all, the 268 spare
+The chains do not invert. There are 13,511 scan flops in all, the 268 spare
 flops included, and a full load takes 1,374 shift cycles (55 us at 40 ns).
 The floorplan check traces all 12 chains from ``scan_in`` to ``scan_out``
-on the layout of run T15.
+on the layout of run T23.
 
 ``scan_en`` is active high and must be held low in functional mode, where the
 block's timing holds it at 0. It fans out through a buffer tree of four
@@ -457,8 +459,8 @@ buffers.
    Level           Clusters  Spares  Spare flops   Largest register-to-cluster         Run
                                                    distance (limit)
    ==============  ========  ======  ============  ==================================  ======
-   ``cnr_engine``  48        672     96            148.3 um (170 um)                   T15
-   ``cnr_top``     38        532     76            226.4 um (260 um)                   T15
+   ``cnr_engine``  48        672     96            148.1 um (170 um)                   T23
+   ``cnr_top``     38        532     76            235.9 um (260 um)                   T23
    ==============  ========  ======  ============  ==================================  ======
 
 Each engine instance holds its own 48 clusters, so the block has 134 in all.
@@ -493,16 +495,18 @@ the rest of the rows.
    Level           Region       Need (pF)   Placed      Cells   Run
                                             (pF)
    ==============  ===========  ==========  ==========  ======  =====
-   ``cnr_engine``  regfile      117.0       128.7       4,235   T15
-   ``cnr_engine``  butterfly    139.3       151.9       5,606   T15
-   ``cnr_engine``  clock_gates  92.7        116.2       4,043   T15
-   ``cnr_top``     logic        301.9       332.1       9,954   T15
-   ``cnr_top``     clock_gates  85.6        152.8       4,591   T15
+   ``cnr_engine``  regfile      140.1       154.1       5,081   T23
+   ``cnr_engine``  butterfly    123.1       146.5       5,336   T23
+   ``cnr_engine``  clock_gates  130.3       171.6       5,990   T23
+   ``cnr_top``     logic        180.3       198.4       5,889   T23
+   ``cnr_top``     clock_gates  66.1        99.1        2,943   T23
    ==============  ===========  ==========  ==========  ======  =====
 
 A region counts every decap cell that it reaches, so regions that overlap
-share cells. An engine holds 8,691 decap cells (248.8 pF) and the top 9,954
-(332.1 pF), 830 pF in the block. The decap counts at the slow corner's capacitance of the kit's cells
+share cells. An engine holds 9,456 decap cells (273.5 pF) and the top 5,889
+(198.4 pF), 745 pF in the block. Release 1.3 derives the needs again from
+its own clock power, so the top holds less decap than release 1.2's
+332.1 pF. The decap counts at the slow corner's capacitance of the kit's cells
 (33.77 fF for ``sg13g2_decap_8``). It holds the clock network's charge only.
 The registers' own charge at the edge and the data logic's charge come
 through the grid, and the block's static drop shows only their average, so
@@ -516,33 +520,45 @@ The figures are for the testbench's ``workload`` run at the typical corner
 (1.20 V, 25 C) with ``clk`` at 7.69 ns. The run offers a sample in every
 cycle that the block accepts one, so the block works at its own limit of
 1,636 cycles a block rather than at the 1,920 of the decimated ADC rate. The
-run lasts 119.3 us and takes 14.3 uJ (run T15).
+run lasts 119.3 us and takes 11.6 uJ, or 1,218.7 nJ a 768-sample block
+(run T23).
 
 .. list-table:: Power on the workload
    :header-rows: 1
-   :widths: 64 14 10
+   :widths: 52 14 14 10
 
    * - Part
-     - Power
-     - Run
-   * - Top's own cells (clock 5.48, sequential 8.25, combinational 5.10 mW)
+     - Release 1.3
+     - Release 1.2
+     - Runs
+   * - Top's own cells (release 1.3: clock 4.56, sequential 8.08, combinational 4.99 mW)
+     - 17.6 mW
      - 18.8 mW
-     - T15
+     - T23, T15
    * - SRAMs
+     - 8.33 mW
      - 8.39 mW
-     - T15
-   * - Each engine (clock 6.52, sequential 23.35, combinational 16.55 mW)
+     - T23, T15
+   * - Each engine (release 1.3: clock 5.81, sequential 16.79, combinational 12.85 mW)
+     - 35.5 mW
      - 46.4 mW
-     - T15
+     - T23, T15
    * - Block in all, both engines included
+     - 96.9 mW
      - 120.1 mW
-     - T15
+     - T23, T15
    * - Supply current at 1.20 V
+     - 81 mA
      - 100 mA
-     - from T15
+     - from T23, T15
 
-The spare flops, clocked in every cycle, and the leakage of the decap add
-about 1.5 mW an engine against release 1.1 (run T12).
+The engines clock a register only where it loads, hold the multipliers
+and the phases of the cosine and sine generators still where the
+coefficient is 1, and hold each group of four register-file entries' write
+bus at 0 unless the group is written (Baryte-CNR specification, Power).
+The power at your own workload follows the engines' share of busy cycles.
+An idle block draws mainly its free-running clock network and the spare
+flops, which stay on the tree for a change in metal.
 
 These figures are estimates (see Estimates).
 
@@ -554,22 +570,20 @@ routed layouts of both levels. ``make check-views`` times the routed top at
 each corner, reads the views into a trial chip and compares the two, and
 reads each mode's constraints on the hand-off netlist.
 
-Release 1.2 keeps the outline, pins, pin order, pin shapes, obstructions
-and supplies of release 1.1, so your floorplan and the routes to the block
-stay as they are. Its LEF differs from release 1.1's only in the antenna
-figures of the pins, which follow the new wiring behind them. Its
-constraints hold the same commands, except that the budgets count from the
-register nearest the mean clock arrival of each layout, which the
-constraints name (``spare_c012_13/CLK`` in release 1.2,
-``u_phase_table.word[0]$_DFFE_PP_/CLK`` in 1.1). The GDS, netlist, SPEF and
-Liberty are new. The run record of release 1.2 gives the comparison and the
-files' checksums.
+Release 1.3 keeps the outline, pins, pin order, pin shapes, obstructions
+and supplies of releases 1.1 and 1.2, so your floorplan and the routes to
+the block stay as they are. Its LEF differs from release 1.2's only in the
+antenna figures of 59 pins, which follow the new wiring behind them. Its
+constraints hold the same commands, except that the budgets count from a
+register near the mean clock arrival of each layout, which the constraints
+name: ``u_bank_switch.load_lane_registers[0].held_entry[2]$_DFF_P_/CLK`` in
+release 1.3, ``spare_c012_13/CLK`` in 1.2 and
+``u_phase_table.word[0]$_DFFE_PP_/CLK`` in 1.1. The GDS, netlist, SPEF and
+Liberty are new. The run record of release 1.3 gives the comparison.
 
 The register of release 1.2 is a spare flop, which a change in metal could
-take. Constraints written since then name only a functional register,
-chosen as Port budgets describes. On the layout with the read-data
-registers at their pins it is ``u_phase_table.request_row[0][1]$_DFFE_PP_/CLK``
-in both modes. On release 1.2's layout the same rule names
+take. Release 1.3's constraints name only a functional register, chosen as
+Port budgets describes. On release 1.2's layout the same rule names
 ``u_input_port.blocks_complete[2]$_DFFE_PP_/CLK`` in place of the spare
 flop, whose clock arrived 0.4 ps and 0.7 ps from the mean at the slow and
 fast corners, against 0.9 ps at both for the functional register.
@@ -644,19 +658,19 @@ estimates.
      - Runs
    * - Power on the workload
      - Typical corner only, with the SRAMs' typical Liberty. Activity comes from a run without cell delays, so glitches are left out. At the top, each engine counts with its own run's figure.
-     - T15
+     - T23
    * - Static drop and the share left to the chip
      - Rests on that typical power. At the top, each engine is one load of its own run's power on its abstract. The two levels' worst points are added, though they lie in different places.
-     - T15
+     - T23
    * - SRAM early branch
      - The flow's figures at the clock-tree stage, with wires estimated from the placement
      - T6
    * - Top's slack and port slack
      - The engines are timed by their Liberty views, not flat
-     - T15
+     - T23
    * - DRC and LVS of the top
      - The engines and the SRAMs are black boxes at the top. The engine passes its own run, and the SRAMs are the kit's.
-     - T15
+     - T23
    * - Decap need of each region
-     - Rests on the clock network's typical power on the workload of run T12, scaled to the slow corner's supply, and on a droop budget, not on a dynamic drop analysis
-     - T12, T15
+     - Rests on the clock network's typical power on the workload of runs T18 and T19, scaled to the slow corner's supply, and on a droop budget, not on a dynamic drop analysis
+     - T18, T19, T23

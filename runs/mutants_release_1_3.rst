@@ -101,3 +101,19 @@ and mutant 3, the bias in ``cnr_cossin.sv`` line 106, which run T10 showed
 to change no output. At the top they are mutants 4, 14, 18 and 26. The top
 then has no survivor to spare in its draw of all mutants, since 25 of 30
 would fall under the bar.
+
+Draw of run T23
+---------------
+
+The RTL of run T23 (commit 88d6ff8) differs from b7d4a64 in the packed
+register arrays, the multiplier's pass-through register and the spares'
+flow, and the sign-off command's prover can now read it. Its engine draw
+keeps survivors 92 and 93 and the mutants caught only by the unit
+testbench (94, 106, 109 and 110), so the control figure by the top-level
+testbench is again 14 of 20 (70.0%). The prover shows mutant 107 and the
+``reorder_pair`` constant (mutant 1) to be equivalent. Mutant 2 of all, bit 2
+of the cosine generator's rounding constant, survives both testbenches,
+since adding 4 to the 2^20 rounding bias changes the 9-bit correction only
+for a few products. At the top, mutant 14 (the lower clamp of
+``saturate16``) survives as in release 1.1, and the control draw is caught
+20 of 20.

@@ -6,7 +6,10 @@ Every run below was made from a clean checkout at the commit named, with
 working copy whose flow and constraint files equal that commit's, and T11
 and T14 in a working copy whose patch and ECO scripts equal that commit's.
 T16 and T17 were run on the layouts that T15 built, T16 at the later
-commit that holds T15's recorded figures.
+commit that holds T15's recorded figures. T18 and T19 were run in working
+copies, T24 on the layouts that T23 built at the commit that holds T23's
+recorded figures, and T25 in a working copy of T23's commit whose routed
+DEFs equal T23's.
 ``cnr_top_eco`` is the top of release 1.1. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
@@ -43,6 +46,20 @@ placed at the level, without macros, filler and decap.
    T16     9a3c6c6   cnr_engine   release     +0.938    0         +0.054      0          0           821,315
    T16     9a3c6c6   cnr_top      release     +0.886    0         +0.060      7          0           335,483
    T17     4ef0d77   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T18     b7d4a64   cnr_engine   sign-off    +0.623    0         +0.071      3          0           846,458
+   T19     622ac2d   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T19     b729e2d   cnr_top      sign-off    +1.065    0         +0.065      3          0           324,994
+   T20     3b9dd8c   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T20     3b9dd8c   cnr_top      sign-off    +1.065    0         +0.065      3          0           324,994
+   T21     278ec34   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T21     278ec34   cnr_top      placement   not run   not run   not run     not run    not run     n/a
+   T22     4c0b518   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T22     4c0b518   cnr_top      sign-off    +1.425    0         +0.057      1          0           328,098
+   T23     88d6ff8   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T23     88d6ff8   cnr_top      sign-off    +1.369    0         +0.065      5          0           331,299
+   T24     ec43263   cnr_engine   release     +0.819    0         +0.065      2          0           838,489
+   T24     ec43263   cnr_top      release     +1.369    0         +0.065      5          0           331,299
+   T25     88d6ff8   cnr_top      DRC only    n/a       n/a       n/a         n/a        @T25DRC@    n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -77,6 +94,11 @@ before any repair. Records of the runs that decided something:
 - T15 to T17: release 1.2, both levels laid out again with spare cells and
   decap, their sign-off from a clean checkout, their release runs, and the
   top's DRC with the kit's extra rules and the strict antenna deck.
+- T18 to T25: release 1.3, the power breakdown and measures, the engine's
+  first layout (T18, failed), the first full layouts (T19 to T22, each
+  failed as recorded), sign-off from a clean checkout (T23), the release
+  runs (T24), and the top's DRC with the kit's extra rules and the strict
+  antenna deck (T25).
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
