@@ -857,21 +857,27 @@ bank's ``MEN`` is high exactly while its ``WEN`` or ``REN`` is.
 Measures
 ~~~~~~~~
 
-.. table:: Power measures
+.. table:: Power measures, measured on the register groups that each touches (run T23 against T15)
 
-   ====  ======================================================  ==============  ===========
+   ====  ======================================================  ==============  ==============
    No.   Measure                                                 Estimate        Measured
-   ====  ======================================================  ==============  ===========
-   P1    Hold the multiplier operands still in bypass lanes      2.4 mW/engine
-   P2    Hold the generator phase still where the twiddle is 1   1.0 mW/engine
-   P3    Load the engine's port registers only with their valid  0.8 mW/engine
-   P4    Load the address and write-back pipeline only when a    0.9 mW/engine
+   ====  ======================================================  ==============  ==============
+   P1    Hold the multiplier operands still in bypass lanes      2.4 mW/engine   4.26 mW/engine
+   P2    Hold the generator phase still where the twiddle is 1   1.0 mW/engine   0.99 mW/engine
+   P3    Load the engine's port registers only with their valid  0.8 mW/engine   0.64 mW/engine
+   P4    Load the address and write-back pipeline only when a    0.9 mW/engine   0.26 mW/engine
          butterfly issues
-   P5    Gate the sequencer's job registers                      0.2 mW/engine
-   P6    Gate the top's phase requests and table address         0.2 mW
-   P7    Hold each group of four register-file entries' write    2.5 mW/engine
+   P5    Gate the sequencer's job registers                      0.2 mW/engine   0.30 mW/engine
+   P6    Gate the top's phase requests and table address         0.2 mW          0.17 mW
+   P7    Hold each group of four register-file entries' write    2.5 mW/engine   3.82 mW/engine
          bus at 0 unless the group is written
-   ====  ======================================================  ==============  ===========
+   ====  ======================================================  ==============  ==============
+
+A measure's figure is the power of the registers that it touches and of
+the logic that feeds them (``make power-measures``). Beside them the
+engine's clock tree fell by 0.76 mW and the top's by 1.05 mW. In all, an
+engine went from 46.42 to 35.45 mW and the block from 120.07 to 96.87 mW,
+19.3% less, at 1,218.7 nJ a block.
 
 P1
    The butterfly's result register splits per lane into the multiplier
