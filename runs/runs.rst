@@ -59,7 +59,7 @@ placed at the level, without macros, filler and decap.
    T23     88d6ff8   cnr_top      sign-off    +1.369    0         +0.065      5          0           331,299
    T24     ec43263   cnr_engine   release     +0.819    0         +0.065      2          0           838,489
    T24     ec43263   cnr_top      release     +1.369    0         +0.065      5          0           331,299
-   T25     88d6ff8   cnr_top      DRC only    n/a       n/a       n/a         n/a        @T25DRC@    n/a
+   T25     88d6ff8   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze

@@ -186,7 +186,7 @@ Before and after
    SRAM read register farthest from its pin       644.2 um                27.0 um
    DRC, router violations                         0 at both levels        0 at both levels
    Antenna, sign-off check                        0 nets                  0 nets
-   Top DRC with extra rules, strict antenna       0 and 0 markers (T17)   @T25@
+   Top DRC with extra rules, strict antenna       0 and 0 markers (T17)   0 and 0 markers (T25)
    =============================================  ======================  ======================
 
 Power and drop are at the typical corner on the workload run, setup at the
@@ -223,6 +223,20 @@ shares, and otherwise rank those registers by their offset from the mean
 arrival. T23's hand-off constraints name
 ``u_bank_switch.load_lane_registers[0].held_entry[2]$_DFF_P_/CLK`` in both
 modes.
+
+Release runs and the top's DRC
+------------------------------
+
+T24 passed the release bars at both levels (``signoff/reports/``)::
+
+   SIGNOFF PASS cnr_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS cnr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+In T25 the top's DRC with the kit's extra rules ran 862 rules in 66 minutes
+with no marker, and the strict antenna deck found none::
+
+   PASS  drc          3 of 3 items passed, 3966 s
+   antenna-strict: 0 markers in build/cnr_top/antenna_strict/antenna.lyrdb
 
 Views against release 1.2
 -------------------------
