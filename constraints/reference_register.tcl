@@ -12,10 +12,10 @@ proc clock_pin_kept {pin} {
     return 1
 }
 
-# Return the port delay words of the sign-off helper, with the reference pin
+# Return the port delay words of at_mean_arrival, with the reference pin
 # moved to the functional register nearest the mean arrival at every corner
-# The helper's own register is kept where it is functional, because it is
-# then also the nearest functional one.
+# The register that at_mean_arrival names is kept where it is functional,
+# because it is then also the nearest functional one.
 proc functional_reference {words} {
     set reference [lindex $words 3]
     if {$reference eq "" || [clock_pin_kept $reference]} {

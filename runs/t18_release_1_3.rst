@@ -217,9 +217,9 @@ Reference register of the port budgets
 --------------------------------------
 
 Release 1.2's hand-off constraints counted the port budgets from
-``spare_c012_13/CLK``. The constraints now keep the sign-off helper's choice
-only where it is a functional register whose clock net no spare cell
-shares, and otherwise rank those registers by their offset from the mean
+``spare_c012_13/CLK``. The constraints now keep the register that the
+sign-off command's ``at_mean_arrival`` names only where it is a functional
+register whose clock net no spare cell shares, and otherwise rank those registers by their offset from the mean
 arrival. T23's hand-off constraints name
 ``u_bank_switch.load_lane_registers[0].held_entry[2]$_DFF_P_/CLK`` in both
 modes.
