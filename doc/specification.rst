@@ -912,9 +912,10 @@ P4
    the write-back steering then stay still in cycles in which no butterfly
    issues.
 P5
-   The sequencer's job registers (``running``, ``waiting``, ``queue_head``,
-   ``queue_tail`` and ``slot_job``) load through a gate whose enable is the
-   condition under which they already load.
+   The sequencer's job registers (``running`` and ``stage`` of each set,
+   ``waiting``, ``queue_head``, ``queue_tail``, and ``slot_job`` with its set
+   and stage) load through a gate whose enable is the condition under which
+   they already load.
 P6
    The phase table's request rows and the input port's table address load
    through gates in the same way. Registers with a reset, and counters whose
