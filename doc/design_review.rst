@@ -9,8 +9,10 @@ was fixed before the RTL was written. Rows 18 to 21 come from a second review of
 the plan, whose cases were checked against the design as built. Row 22
 is the change of release 1.1, made after release 1.0 had been handed to
 chip integration, row 23 the layout of release 1.2, rows 24 to 30 a review of the power
-plan of release 1.3 before its RTL was written, and row 31 the findings on
-release 1.2's layout that release 1.3 fixes. If you change the architecture, review it the same way and
+plan of release 1.3 before its RTL was written, row 31 the findings on
+release 1.2's layout that release 1.3 fixes, and rows 32 to 35 a review of
+release 1.4's table-loaded rule and its spare-cell logic before the patch
+was written. If you change the architecture, review it the same way and
 add the result here.
 
 Severity is serious when the case breaks the function, a target or the
@@ -344,3 +346,47 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - The floorplan check's read-register item, seen to fail on run T15's
        layout and in its self-test, the sign-off command's timing checks,
        and the decap items of the floorplan check
+   * - 32
+     - The ``reset`` case (segment 2) and the ``sweep`` case (stream 1)
+       write ``ROTATOR_ENABLE`` = 1 after a reset without a table load and
+       expect the kept table. Release 1.4 rotates those blocks by 0, so
+       runs ``reset``, ``reset_sweep`` and ``reset_phase`` fail with the
+       model of release 1.3, and with the cases only regenerated no case
+       would tell 1.3 from 1.4. Stream 1 of ``sweep`` would then cut pass 2
+       with the rotation off.
+     - Serious
+     - The patch of release 1.4 also gives the model the table-loaded state
+       and regenerates both cases. Stream 1 of ``sweep`` loads one word
+       after its reset, so that its cuts still meet a rotating pass 2, and
+       new case folders test the rule.
+     - ``make eco-model`` and ``make eco-bench`` (every run of the locked
+       testbench on the patched copy, with the new case folders), and the
+       new runs seen to fail on the release 1.3 RTL
+   * - 33
+     - The interface first stated the rule by cycle: the bit is set when
+       the word's second beat is written, and read at the block's last
+       sample. A sample right behind that beat is parsed two cycles before
+       the bit rises, yet the block is rotated, because the scheduler reads
+       the bit when pass 2 starts.
+     - Minor
+     - The rule is stated in the order of the input stream (Baryte-CNR
+       interface, Table state), as the model and the hardware behave.
+     - New case with a sample right behind a word's second beat
+   * - 34
+     - The interface said that a chip that enables the rotator before its
+       load gets no block rotated by old or power-up contents. One completed
+       word sets the bit, so a one-word load leaves 1,020 phases at their
+       power-up values, which the four-state simulation shows as X.
+     - Minor
+     - The interface says that the bit records a load that has begun and
+       that the whole table must be sent after every reset. The model keeps
+       its error for a phase never loaded.
+     - Model unit test that expects that error
+   * - 35
+     - The integration notes and the README still said that the table is
+       kept through a reset with nothing more to do, and listed the
+       enable-before-load hazard as open.
+     - Minor
+     - Both tell the chip to load the table after every reset and describe
+       release 1.4.
+     - None (documents)

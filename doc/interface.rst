@@ -91,9 +91,43 @@ short leaves every phase that it carried written.
 ``ROTATOR_ENABLE`` resets to 0 from release 1.1. Release 1.0 reset it to 1,
 and because reset does not clear the phase table, a stream that started
 before the table was loaded had every block rotated by whatever the table's
-SRAM held at power-up. From release 1.1 the block rotates every bin by 0
-after reset. Load the table first, then write ``ROTATOR_ENABLE`` = 1, and the
-first block whose last sample follows that write is corrected (see Holds).
+SRAM held at power-up. Release 1.1 rotates every bin by 0 after reset until
+the chip writes ``ROTATOR_ENABLE`` = 1. Release 1.4 also waits for a table
+load after every reset, as Table state below describes, so that a chip that
+writes ``ROTATOR_ENABLE`` = 1 before it loads the table gets no block rotated
+before the load begins.
+
+Table state
+   From release 1.4 the block keeps one bit of state beside the registers,
+   *table loaded*. Reset clears it, and a table load after the reset sets it
+   when it completes a table word, that is, with the word's second data beat
+   (lanes 2 and 3). It cannot be read or written by a packet. A block is
+   rotated by the table when ``ROTATOR_ENABLE`` is 1 and, in the order of the
+   input stream, a load since the last reset completed a word before the
+   block's last sample. Otherwise every bin of the block is rotated by 0.
+   ``ROTATOR_ENABLE`` keeps its write, reset and hold rules, and the order of
+   the two packets is free.
+
+   The bit records that a load has begun, not that the table is whole. Send
+   the whole table (a header and 512 data beats) after every reset, and the
+   first block whose last sample follows both the load and the write of
+   ``ROTATOR_ENABLE`` = 1 is corrected with it. A shorter load changes only
+   the words that it writes, and the others keep what the table held, which
+   after power-up is unknown.
+
+.. table:: Table state in the corner cases
+
+   ===============================================  ======================================================================
+   Case                                             Table loaded after it
+   ===============================================  ======================================================================
+   Table header with ``tlast``                      Unchanged. The header writes nothing.
+   Load cut short by a sample or a header           Set if the load completed at least one word before the cut. Lanes 0 and 1 of a word whose second beat never came are written but do not set it.
+   Load of one data beat (with ``tlast``)           Unchanged, although lanes 0 and 1 of the word are written.
+   Reset during a load                              Clear. Words completed before the reset stay in the table. The words of beats taken in the last cycles before the reset may be left unwritten (see Reset), so load the whole table again.
+   Reset while a table header is held               Clear. The held header takes no effect, and nothing of its packet is written.
+   Table load as the first packet after reset       Set when its first word is complete, as for any load. The first input transfer after reset can be that header (edge ``f + 5`` in Reset).
+   ``ROTATOR_ENABLE`` = 1 with no load since reset  Clear. Every block is rotated by 0 until a load completes a word.
+   ===============================================  ======================================================================
 
 Holds
    A table load and a write to ``ROTATOR_ENABLE`` take effect from the first
@@ -217,7 +251,9 @@ The minimum reset length is one cycle (``f = e``).
 
 A reset discards every sample in the block. An output block in progress is
 cut short without ``m_axis_tlast``. The registers return to their reset
-values, and the phase table keeps its contents. The first sample after reset
+values, and the phase table keeps its contents, but *table loaded* is
+cleared, so every block is rotated by 0 until the next table load completes
+a word (see Table state). The first sample after reset
 is sample 0 of a new stream, and its block is processed as if preceded by 256
 zero samples.
 

@@ -255,6 +255,19 @@ Phase table
    of pass 2 reads its eight consecutive words. Reset does not clear the
    table, which you must load before the first block reaches pass 2.
 
+Table loaded
+   From release 1.4 the phase table unit holds the register
+   ``table_loaded`` of Baryte-CNR interface, Table state. Its next state is
+   ``~reset & (table_loaded | (ram_write & ram_mask[3]))``, so it is set by
+   the table's write of lanes 2 and 3 of a word, one cycle after the write
+   is presented to the macro, and cleared by reset. The scheduler gives a
+   job of pass 2 its rotation flag as ``ROTATOR_ENABLE & table_loaded``.
+   A table header waits until every earlier block has finished pass 2, and
+   its words reach the macro a few cycles after their beats, hundreds of
+   cycles before a later block can start pass 2. The register therefore
+   changes only between the pass-2 jobs of different blocks, and every job
+   of a block sees the same flag.
+
 SRAM timing
    The banks' clock-to-output is 6.62 ns at the slow corner, which leaves no
    time for wire or logic. Every read-data bit is registered beside its pin
