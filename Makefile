@@ -42,8 +42,8 @@ MACRO_LIBS_FAST_cnr_top := $(SRAM_LIBS_FAST) $(ENGINE_VIEWS)/cnr_engine_fast.lib
 MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE_VIEW_FILES)
 
 # Environment of every stage
-# A build that reuses another level's module and constraints, as a
-# functional ECO's does, names that level in TOP_<build>.
+# A build that reuses another level's module and constraints, as the ECO of
+# release 1.4 does with the top's, names that level in TOP_<build>.
 level_top = $(or $(TOP_$(1)),$(1))
 stage_env = LEVEL=$(call level_top,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(call level_top,$(1)).sdc \
 	THREADS=$(THREADS) \
@@ -92,7 +92,7 @@ VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/timing_model.tcl flow/commo
 LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/figures.tcl \
 	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/antenna_repair.tcl \
 	flow/common/wire_rc.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
-ECO_SCRIPTS := flow/common/functional_eco.tcl
+ECO_SCRIPTS := flow/common/functional_eco.tcl flow/common/cell_eco.tcl flow/common/metal_eco.tcl
 COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl flow/$$*/pin_places.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc constraints/reference_register.tcl \
@@ -322,7 +322,7 @@ latest_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(BUILD
 latest = $(BUILD_ROOT)/$(1)/$(call latest_stage,$(1))
 CHECKS_DIR := $(BUILD_ROOT)/checks
 PYTHON_EXE ?= python3
-# The top that the checks read
+# The top that the checks read, cnr_top_eco for release 1.4
 CHECKED_TOP ?= cnr_top
 CHECKS := check-regfile-gates check-regfile-loop check-clock-tree check-top-metal check-flat-timing
 
@@ -435,11 +435,14 @@ antenna-strict:
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of both levels from RTL to GDS, then the project's own checks on
-# the routed layouts and the hand-off views (SIGNOFF_FLAGS=--record records
-# the figures)
+# Sign-off of both levels of release 1.3 from RTL to GDS and of the ECO of
+# release 1.4, then the project's own checks on the ECO's layout and the
+# hand-off views of release 1.4 (SIGNOFF_FLAGS=--record records the figures)
 # Each step runs even when one before it fails, and the target fails if any
 # step does. Only SIGNOFF PASS at every level and passing checks sign off.
+# ECO_BUILD comes from flow/eco.mk, which is included further down.
+ECO_CHECKS = CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
+
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -447,22 +450,30 @@ signoff:
 	signoff run signoff/cnr_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top gds equiv || status=1; \
 	signoff run signoff/cnr_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) gds equiv || status=1; \
+	signoff run signoff/cnr_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-model || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory compare-hier-timing || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) scan-sim || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory compare-hier-timing $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-measures || status=1; \
-	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
+	python3 scripts/flow_gate.py --levels cnr_engine cnr_top $(ECO_BUILD) || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD_ROOT)/$(ECO_BUILD)/eco.def || status=1; \
 	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) $(ECO_BUILD))
 
+include flow/eco.mk
 include flow/handoff.mk
 .PHONY: FORCE
 FORCE:

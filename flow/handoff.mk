@@ -2,12 +2,12 @@
 
 # The views are written from the routed databases of both levels into
 # $(BUILD_ROOT)/handoff, one stage a view with the Makefile's content stamps.
-# HANDOFF_BUILD_cnr_top names another build of the top, such as a
-# functional ECO's, to write its views instead.
+# The top's views are those of release 1.4, from the ECO's database.
+# HANDOFF_BUILD_cnr_top=cnr_top gives those of release 1.3.
 # Every stamp's name starts with handoff_, so that no stage rule of the
 # Makefile takes it, and each stage is named by its first output.
 HANDOFF := $(BUILD_ROOT)/handoff
-HANDOFF_BUILD_cnr_top ?= cnr_top
+HANDOFF_BUILD_cnr_top ?= $(ECO_BUILD)
 build_of = $(or $(HANDOFF_BUILD_$(1)),$(1))
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_CORNERS := slow fast

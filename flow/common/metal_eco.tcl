@@ -1,0 +1,390 @@
+# Metal-only ECO on spare cells
+#
+# A change is a Tcl file (ECO_CHANGE) that sets two lists:
+#
+#   eco_cells  name master output {pin signal ...} for each cell of the
+#              change, in the order the change reads best. The cell takes a
+#              free spare of that master, and its output becomes the signal
+#              "name".
+#   eco_moves  source {pin patterns} signal: the loads of the source that
+#              lie on combinational paths to the given pins move to the
+#              change's signal.
+#
+# A signal is the name of a cell of the change, {register NAME}, the output
+# net of the register that synthesis named after the RTL register NAME, or
+# {copy NAME}, the same register's output or any copy of it behind buffers,
+# whichever is driven nearest the cluster.
+#
+# Every cell of a change comes from one spare cluster. The cluster is the one
+# with free spares of every master that the change needs whose centre lies
+# nearest the bounding box of the registers and moved pins that the change
+# joins. That distance is the detour of the new paths, and it must stay
+# within spare_max_distance, the budget of Baryte-CNR specification, Spare
+# cells. A spare is free while its inputs hang on tie cells and a gate's
+# output is open. A spare flop keeps its clock, its tie-high reset and its
+# scan connections, and gives its output net to the change.
+#
+# The change stops with an error, before any edit, when no cluster has the
+# spares that it needs within the budget, or a source or pin matches
+# nothing. It stops after routing when the router leaves violations or an
+# antenna, because a cure would need a cell, or when any cell was added,
+# removed, moved or resized.
+
+source $::env(ECO_CHANGE)
+set dbu [$block getDbUnitsPerMicron]
+set tie_masters [list $spare_tie_low $spare_tie_high]
+
+proc plain_name {object} {
+    string map {\\ {}} [$object getName]
+}
+
+proc origin {inst} {
+    lassign [$inst getLocation] x y
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Find a register by its RTL name
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        dict set registers [lindex [split [plain_name $inst] \$] 0] $inst
+    }
+}
+proc register_inst {name} {
+    if {![dict exists $::registers $name]} {
+        error "metal eco: no register $name in the start database"
+    }
+    dict get $::registers $name
+}
+
+# List a net and its copies behind buffers
+proc net_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        foreach iterm [[lindex $copies $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+                set copy [[output_iterm $inst] getNet]
+                if {$copy ne "NULL" && [lsearch -exact $copies $copy] < 0} {
+                    lappend copies $copy
+                }
+            }
+        }
+    }
+    return $copies
+}
+
+# Collect the nets on combinational paths into a set of pins
+proc cone_nets {patterns} {
+    set front {}
+    foreach pattern $patterns {
+        lassign [split $pattern /] inst_pattern pin
+        set found 0
+        foreach inst [$::block getInsts] {
+            if {[string match $inst_pattern [plain_name $inst]]} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend front [$iterm getNet]
+                    incr found
+                }
+            }
+        }
+        if {!$found} {
+            error "metal eco: $pattern matches no connected pin"
+        }
+    }
+    set cone [dict create]
+    while {[llength $front]} {
+        set net [lindex $front end]
+        set front [lrange $front 0 end-1]
+        if {[dict exists $cone $net]} {
+            continue
+        }
+        dict set cone $net 1
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend front [$iterm getNet]
+            }
+        }
+    }
+    return $cone
+}
+
+# Resolve the sources and the moved pins
+set points {}
+set moved {}
+foreach {source patterns signal} $eco_moves {
+    lassign $source kind name
+    set cone [cone_nets $patterns]
+    set count 0
+    foreach net [net_copies [[output_iterm [register_inst $name]] getNet]] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set output [output_iterm $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $cone [$output getNet]]} {
+                lappend moved [list $iterm $signal]
+                lappend points [origin $inst]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "metal eco: no load of $name lies on a path to $patterns"
+    }
+}
+foreach {name master output pins} $eco_cells {
+    foreach {pin signal} $pins {
+        if {[llength $signal] == 2 && [lindex $signal 0] eq "register"} {
+            lappend points [origin [register_inst [lindex $signal 1]]]
+        }
+    }
+}
+set box_left [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+set box_right [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+set box_bottom [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+set box_top [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+puts [format "metal eco: the change joins %d places within %.1f %.1f to %.1f %.1f um" [llength $points] \
+    $box_left $box_bottom $box_right $box_top]
+
+# Find the free spares of every cluster
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_inst $net]
+    expr {$driver ne "NULL" && [lsearch -exact $::tie_masters [[$driver getMaster] getName]] >= 0}
+}
+proc spare_free {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        return [on_tie [$inst findITerm D]]
+    }
+    set output [output_iterm $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![on_tie $iterm]} {
+            return 0
+        }
+    }
+    return 1
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c(\d+)_\d+$} [plain_name $inst] -> cluster]} {
+        dict lappend clusters $cluster $inst
+    }
+}
+if {[dict size $clusters] == 0} {
+    error "metal eco: the start database has no spare cells"
+}
+
+# Choose the cluster nearest the places the change joins
+set needed [dict create]
+foreach {name master output pins} $eco_cells {
+    dict incr needed $master
+}
+set choice {}
+foreach {cluster spares} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 0}]] / [llength $spares]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 1}]] / [llength $spares]}]
+    set free [dict create]
+    foreach spare $spares {
+        if {[spare_free $spare]} {
+            dict lappend free [[$spare getMaster] getName] $spare
+        }
+    }
+    set enough 1
+    foreach {master count} $needed {
+        if {![dict exists $free $master] || [llength [dict get $free $master]] < $count} {
+            set enough 0
+        }
+    }
+    if {!$enough} {
+        continue
+    }
+    set detour [expr {max(0.0, $box_left - $x, $x - $box_right) + max(0.0, $box_bottom - $y, $y - $box_top)}]
+    set total [tcl::mathop::+ {*}[lmap point $points {
+        expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+    }]]
+    if {$choice eq "" || $detour < [lindex $choice 1] || ($detour == [lindex $choice 1] && $total < [lindex $choice 2])} {
+        set choice [list $cluster $detour $total $x $y $free]
+    }
+}
+if {$choice eq ""} {
+    error "metal eco: no cluster has free spares of every master in $needed"
+}
+lassign $choice cluster detour total cluster_x cluster_y free
+puts [format "metal eco: cluster %s at %.1f %.1f um, detour %.1f um, budget %.1f um" $cluster $cluster_x $cluster_y \
+    $detour $spare_max_distance]
+if {$detour > $spare_max_distance} {
+    error "metal eco: the nearest cluster with the spares lies $detour um from the change, over the budget"
+}
+
+# Take a spare for each cell
+# The spare gates are dont_touch, which forbids any connection, so the mark
+# comes off while the change connects them and goes back after.
+set taken [dict create]
+set untouched {}
+foreach {name master output pins} $eco_cells {
+    set spares [dict get $free $master]
+    set spare [lindex $spares 0]
+    dict set taken $name $spare
+    dict set free $master [lrange $spares 1 end]
+    if {[$spare isDoNotTouch]} {
+        $spare setDoNotTouch 0
+        lappend untouched $spare
+    }
+}
+
+# Resolve a signal to its net, a copy nearest the cluster where allowed
+set signals [dict create]
+proc signal_net {signal} {
+    if {[llength $signal] == 1} {
+        if {![dict exists $::signals $signal]} {
+            error "metal eco: no cell of the change is named $signal"
+        }
+        return [dict get $::signals $signal]
+    }
+    lassign $signal kind name
+    set net [[output_iterm [register_inst $name]] getNet]
+    if {$kind eq "register"} {
+        return $net
+    }
+    if {$kind ne "copy"} {
+        error "metal eco: signal kind $kind is neither register nor copy"
+    }
+    set best {}
+    foreach copy [net_copies $net] {
+        lassign [origin [driver_inst $copy]] x y
+        set distance [expr {abs($x - $::cluster_x) + abs($y - $::cluster_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $copy $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# Note every cell's master and place, to see that none changes
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Give each cell's output a net
+# A flop's output net stays the one that its scan chain reads.
+global_route -start_incremental
+foreach {name master output pins} $eco_cells {
+    set spare [dict get $taken $name]
+    set iterm [$spare findITerm $output]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block eco_$name]
+    }
+    dict set signals $name [$iterm getNet]
+}
+
+# Free the spares' inputs from their ties and connect them
+set eco_pins {}
+foreach {name master output pins} $eco_cells {
+    set spare [dict get $taken $name]
+    foreach {pin signal} $pins {
+        set iterm [$spare findITerm $pin]
+        if {![on_tie $iterm]} {
+            error "metal eco: [plain_name $spare]/$pin is not on a tie cell"
+        }
+        set net [signal_net $signal]
+        $iterm disconnect
+        $iterm connect $net
+        puts [format "metal eco: %s %s/%s <- %s" $name [plain_name $spare] $pin [plain_name $net]]
+    }
+    lassign [origin $spare] x y
+    puts [format "metal eco: %s is %s %s at %.2f %.2f um" $name $master [plain_name $spare] $x $y]
+    lappend eco_pins [get_pins "[$spare getName]/$output"]
+}
+foreach entry $moved {
+    lassign $entry iterm signal
+    set inst [$iterm getInst]
+    $iterm disconnect
+    $iterm connect [signal_net $signal]
+    puts [format "metal eco: %s/%s moves to %s" [plain_name $inst] [[$iterm getMTerm] getName] $signal]
+}
+
+foreach spare $untouched {
+    $spare setDoNotTouch 1
+}
+
+# Take the wires off every net whose pins changed
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [net_pins $net])} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+}
+puts "metal eco: [llength $touched] nets to route: [lsort $touched]"
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Time the new paths on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -through $eco_pins -format full_clock_expanded > $build/reports/eco_global_setup.rpt
+report_checks -path_delay min -through $eco_pins -format full_clock_expanded > $build/reports/eco_global_hold.rpt
+
+# Route the touched nets, curing antennas with metal alone
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas
+drt::check_drc -output_file $build/reports/eco_drc_check.rpt
+set drc_count [drc_marker_count $build/reports/eco_drc_check.rpt]
+set antenna_count [check_antennas -report_file $build/reports/eco_antenna.rpt]
+puts "metal eco: $drc_count router violations, $antenna_count antenna violations"
+
+# Stop where the change needed more than metal
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name]} {
+        lappend changed "$name added"
+    } elseif {[dict get $cells_before $name] ne $now} {
+        lappend changed "$name changed"
+    }
+    dict unset cells_before $name
+}
+lappend changed {*}[lmap name [dict keys $cells_before] {string cat $name " removed"}]
+if {[llength $changed]} {
+    error "metal eco: cells changed, which metal alone cannot do: [lrange $changed 0 9]"
+}
+if {$drc_count > 0 || $antenna_count > 0} {
+    error "metal eco: the routed change leaves $drc_count router and $antenna_count antenna violations"
+}

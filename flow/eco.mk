@@ -1,0 +1,80 @@
+# Release 1.4, a metal-only ECO on the routed top of release 1.3
+
+# The checkout keeps the RTL, testbench and cases of release 1.3, which build
+# the 1.3 layout of both levels unchanged. Release 1.4 is the patch in eco/,
+# applied to a copy of those files. The copy's top is synthesized for the
+# proofs, and the routed top of release 1.3 takes the change on its spare
+# cells, as eco/rotator_table_wait.tcl names it. The engine is not touched.
+ECO_BUILD := cnr_top_eco
+ECO := $(BUILD_ROOT)/$(ECO_BUILD)
+ECO_SOURCE := $(ECO)/source
+ECO_PATCH := eco/rotator_table_wait.patch
+ECO_CHANGE := eco/rotator_table_wait.tcl
+ECO_START := $(BUILD_ROOT)/cnr_top/eco.odb
+ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*/*.* tests/*/*/*.* model/*.py)) design.json \
+	scripts/run_bench.sh
+
+# The ECO build is the top's module with the top's constraints and macros
+TOP_$(ECO_BUILD) := cnr_top
+RTL_$(ECO_BUILD) := $(addprefix $(ECO_SOURCE)/,$(RTL_cnr_top))
+BLACKBOXES_$(ECO_BUILD) := $(BLACKBOXES_cnr_top)
+SYNTH_LEFS_$(ECO_BUILD) := $(SYNTH_LEFS_cnr_top)
+SYNTH_LIBS_$(ECO_BUILD) := $(SYNTH_LIBS_cnr_top)
+MACRO_LEFS_$(ECO_BUILD) := $(MACRO_LEFS_cnr_top)
+MACRO_LIBS_SLOW_$(ECO_BUILD) := $(MACRO_LIBS_SLOW_cnr_top)
+MACRO_LIBS_FAST_$(ECO_BUILD) := $(MACRO_LIBS_FAST_cnr_top)
+MACRO_FILES_$(ECO_BUILD) := $(MACRO_FILES_cnr_top)
+MACRO_GDS_$(ECO_BUILD) := $(MACRO_GDS_cnr_top)
+
+# Patched copy, and its design file with paths from the checkout's root
+$(ECO)/stamps/source.sum: $(ECO_COPIED) $(ECO_PATCH) scripts/eco_design.py FORCE
+	$(call stamp,$(ECO)/design.json)
+$(ECO)/design.json: $(ECO)/stamps/source.sum
+	$(call unfinish,$<,$@)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH))
+	python3 scripts/eco_design.py $(ECO_SOURCE) > $@
+	$(call finish,$<,$@)
+$(RTL_$(ECO_BUILD)): $(ECO)/design.json ;
+
+# Synthesis of the patched top
+$(ECO)/stamps/synth.sum: $(RTL_$(ECO_BUILD)) constraints/cnr_top.sdc tools/synth.tcl $(SYNTH_LIBS_cnr_top) FORCE
+	$(call stamp,$(ECO)/synth.v)
+$(ECO)/synth.v: $(ECO)/stamps/synth.sum
+	$(call unfinish,$<,$@)
+	$(call synthesize,$(ECO_BUILD))
+	$(call finish,$<,$@)
+
+# The metal-only ECO stage on the routed top of release 1.3
+ECO_OUTPUTS := $(ECO)/eco.odb $(ECO)/eco.def $(ECO)/eco.spef
+$(ECO)/stamps/eco.sum: $(ECO_START) $(ECO_CHANGE) flow/common/functional_eco.tcl flow/common/metal_eco.tcl \
+	$(LATE_SCRIPTS) $(COMMON_FLOW) flow/cnr_top/settings.tcl constraints/cnr_top.sdc $(MACRO_FILES_cnr_top) FORCE
+	$(call stamp,$(ECO_OUTPUTS))
+$(ECO)/eco.odb: $(ECO)/stamps/eco.sum
+	$(call unfinish,$<,$(ECO_OUTPUTS))
+	$(call layout,$(ECO_BUILD),flow/common/functional_eco.tcl,CORNERS="slow fast" ECO_START_DB=$(ECO_START) \
+		ECO_CHANGE=$(ECO_CHANGE))
+	$(call finish,$<,$(ECO_OUTPUTS))
+
+# Testbench, model and four-state check of the patched copy
+.PHONY: eco-source eco-bench eco-model eco-xcheck
+eco-source: $(ECO)/design.json
+
+eco-bench: $(ECO)/design.json
+	cd $(ECO_SOURCE) && SIMULATOR="$(SIMULATOR)" bash scripts/run_bench.sh
+
+eco-model: $(ECO)/design.json
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s model
+
+eco-xcheck: $(ECO)/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RTL_$(ECO_BUILD))" \
+		XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/cnr_xcheck_tb.sv XCHECK_DIR=$(ECO)/xcheck
+
+# Mask-level check of the change: the layers below Metal1 of release 1.3 and
+# release 1.4 are equal, and the same XOR finds a cell moved by one site
+.PHONY: xor-base-layers
+xor-base-layers: $(BUILD_ROOT)/cnr_top/final.gds $(ECO)/final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $^
+	$(PYTHON_EXE) scripts/xor_base_layers.py --self-test --threads $(THREADS) $^
