@@ -854,6 +854,7 @@ def check_spare_ties(design, masters, clusters, connections, check):
 
     problems = []
     pins = 0
+    taken = []
     for cluster, members in sorted(clusters.items()):
         for index, name in sorted(members["cells"].items()):
             master_name = components[name]["master"]
@@ -861,6 +862,19 @@ def check_spare_ties(design, masters, clusters, connections, check):
             if master is None:
                 continue
             flop = master_name.startswith("sg13g2_sdf")
+
+            # Tell a free spare from one that a change took whole
+            # A change takes every data input of the spare off its tie, so a
+            # spare with some inputs on the tie and others not is a fault.
+            data = [pin for pin in input_pins(master) if not (flop and pin in ("CLK", "SCE", "SCD", "RESET_B"))]
+            own = (f"{name}_tie", "L_LO")
+            tied = [pin for pin in data if net_of.get((name, pin)) and drivers[net_of[(name, pin)]] == [own]]
+            used = bool(data) and not tied
+            if used:
+                taken.append(name)
+            elif len(tied) != len(data):
+                problems.append(f"{name} has {', '.join(pin for pin in data if pin not in tied)} off its tie "
+                                f"and {', '.join(tied)} on it")
             for pin in input_pins(master):
                 pins += 1
                 net = net_of.get((name, pin))
@@ -868,15 +882,25 @@ def check_spare_ties(design, masters, clusters, connections, check):
                     problems.append(f"{name}/{pin} unconnected")
                     continue
                 sources = drivers[net]
+                tied_sources = [instance for instance, _ in sources
+                                if instance != "PIN" and components[instance]["master"] in TIE_OUTPUTS]
                 if flop and pin in ("CLK", "SCE", "SCD"):
-                    tied = [instance for instance, _ in sources
-                            if instance != "PIN" and components[instance]["master"] in TIE_OUTPUTS]
-                    if len(sources) != 1 or tied:
+                    if len(sources) != 1 or tied_sources:
                         problems.append(f"{name}/{pin} driven by {describe(sources)}")
                     continue
-                wanted = (f"{name}_tiehi", "L_HI") if flop and pin == "RESET_B" else (f"{name}_tie", "L_LO")
+                if used and pin in data:
+                    if len(sources) != 1 or tied_sources:
+                        problems.append(f"{name}/{pin} of a taken spare driven by {describe(sources)}")
+                    continue
+                wanted = (f"{name}_tiehi", "L_HI") if flop and pin == "RESET_B" else own
                 if sources != [wanted]:
                     problems.append(f"{name}/{pin} driven by {describe(sources)}, not {wanted[0]}")
+            if used and not flop:
+                outputs = [pin for pin, (direction, _) in master[2].items() if direction == "OUTPUT"]
+                loads = [load for pin in outputs if net_of.get((name, pin))
+                         for load in follow_loads(design, masters, net_of, net_of[(name, pin)])]
+                if not loads:
+                    problems.append(f"{name} is taken off its tie but drives nothing")
             if flop:
                 net = net_of.get((name, "Q"))
                 loads = follow_loads(design, masters, net_of, net) if net else []
@@ -898,7 +922,8 @@ def check_spare_ties(design, masters, clusters, connections, check):
     check.report("spare inputs", not problems,
                  f"{pins} input pins of {sum(len(members['cells']) for members in clusters.values())} spares"
                  + (f"; {faults(problems)}" if problems else
-                    ", each on its own tie or, for a flop's clock and scan pins, on a driven net"))
+                    ", each on its own tie or, for a flop's clock and scan pins, on a driven net"
+                    + (f"; {len(taken)} taken whole by a change: {', '.join(taken)}" if taken else "")))
 
 
 def row_occupancy(design, masters, grid):

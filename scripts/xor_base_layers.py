@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""XOR of the layers below Metal1 between two GDS files"""
+
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# GDS layer numbers of the kit's interconnect, Metal1 to TopMetal2 with their
+# vias. Every other layer is a base layer, which a metal-only change keeps.
+INTERCONNECT = {
+    8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
+    66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2",
+}
+
+
+def xor_layers(before, after, threads):
+    """Return {(layer, datatype): flat difference count} from a hierarchical XOR."""
+    command = ["strmxor", "-u", "-n", str(threads), str(before), str(after)]
+    print("xor:", " ".join(command), flush=True)
+    result = subprocess.run(command, capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    if "Result summary" not in text and result.returncode != 0:
+        raise RuntimeError(f"strmxor failed with status {result.returncode}:\n{text[-2000:]}")
+    differences = {}
+    in_table = False
+    for line in text.splitlines():
+        if line.strip().startswith("Layer") and "Differences" in line:
+            in_table = True
+            continue
+        if not in_table or not line.strip() or set(line.strip()) <= {"-"}:
+            continue
+        match = re.match(r"\s*(\d+)/(\d+)\s+\S+\s+(\d+)\s*/\s*(\d+)\s*$", line)
+        if not match:
+            raise RuntimeError(f"cannot read the XOR summary line: {line!r}")
+        layer, datatype, _, flat = map(int, match.groups())
+        differences[(layer, datatype)] = flat
+    if result.returncode != 0 and not differences:
+        raise RuntimeError(f"strmxor reports differences but lists none:\n{text[-2000:]}")
+    if result.returncode == 0 and differences:
+        raise RuntimeError("strmxor lists differences but exits as if the layouts were equal")
+    return differences
+
+
+def judge(before, after, threads):
+    differences = xor_layers(before, after, threads)
+    base = {key: count for key, count in differences.items() if key[0] not in INTERCONNECT}
+    for (layer, datatype), count in sorted(differences.items()):
+        name = INTERCONNECT.get(layer, "base layer")
+        print(f"xor: {layer}/{datatype} ({name}): {count} differences")
+    print(f"xor: {len(base)} base layers differ, {len(differences) - len(base)} interconnect layers differ")
+    return not base
+
+
+def moved_copy(gds, work):
+    """Write a copy of the GDS with one standard cell of its top cell moved by one site."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("sg13g2_inv_") or name.startswith("sg13g2_nand2_"):
+            print(f"xor: self-test moves {name} at {instance.dtrans.disp} by 0.48 um")
+            instance.transform(db.DTrans(db.DVector(0.48, 0.0)))
+            break
+    else:
+        raise RuntimeError("self-test: the top cell places no inverter or NAND to move")
+    path = Path(work) / "moved.gds"
+    layout.write(str(path))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before", help="GDS of the start layout")
+    parser.add_argument("after", help="GDS of the changed layout")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--self-test", action="store_true", help="XOR the start against a copy with one moved cell")
+    arguments = parser.parse_args()
+
+    for path in (arguments.before, arguments.after):
+        if not Path(path).is_file():
+            print(f"xor: missing {path}")
+            return 1
+
+    try:
+        if arguments.self_test:
+            with tempfile.TemporaryDirectory() as work:
+                moved = moved_copy(arguments.after, work)
+                if judge(arguments.after, moved, arguments.threads):
+                    print("xor self-test: FAIL, the moved cell gave no difference below Metal1")
+                    return 1
+            print("xor self-test: PASS, the moved cell was found")
+            return 0
+        same = judge(arguments.before, arguments.after, arguments.threads)
+    except RuntimeError as error:
+        print(f"xor: {error}")
+        return 1
+    print("xor: PASS, the layers below Metal1 are equal" if same else "xor: FAIL, a layer below Metal1 differs")
+    return 0 if same else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
