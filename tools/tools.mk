@@ -148,6 +148,14 @@ xcheck:
 	2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
+# Every phase through the cosine and sine generator
+# $(1) is the folder that holds the generator's sources and $(2) the log.
+define cossin_sweep
+	poppy sim -nospecify --timescale 1ns/1ps --top cnr_cossin_sweep_tb --seed 1 --build-threads 4 \
+	$(addprefix $(1)/,$(notdir $(GENERATOR_SOURCES))) $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v tests/cossin/cnr_cossin_sweep_tb.sv > $(2) 2>&1
+endef
+
 # Scan shift through every chain of a level's last netlist
 # At the top the engines are instances of the engine's own netlist, so both
 # netlists are written. SCAN_NETLISTS may name other netlists to simulate.
