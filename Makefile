@@ -430,6 +430,32 @@ antenna-strict:
 	echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"; \
 	test "$$markers" -eq 0
 
+# Search of the generator's phases for its surviving mutants
+# Each copy changes one constant of the generator, and the recipe fails
+# where that edit no longer matches the source. The search then checks the
+# RTL's sweep against the model and each copy's against the model's
+# prediction.
+GENERATOR_DIR = $(BUILD_ROOT)/generator_search
+GENERATOR_SOURCES := rtl/common/cnr_pkg.sv rtl/common/cnr_clock_gate.sv rtl/common/cnr_sine_table.sv \
+	rtl/common/cnr_cossin.sv
+generator_copy = mkdir -p $(GENERATOR_DIR)/$(1) && cp $(GENERATOR_SOURCES) $(GENERATOR_DIR)/$(1)/ && \
+	sed -i "$(3)" $(GENERATOR_DIR)/$(1)/$(2) && ! cmp -s rtl/common/$(2) $(GENERATOR_DIR)/$(1)/$(2)
+
+.PHONY: generator-search
+generator-search:
+	@rm -rf $(GENERATOR_DIR) && mkdir -p $(GENERATOR_DIR)/rtl
+	cp $(GENERATOR_SOURCES) $(GENERATOR_DIR)/rtl/
+	$(call generator_copy,bias_4,cnr_cossin.sv,s/(cosine_correction_product + 29'd1048576)/(cosine_correction_product + 29'd1048580)/)
+	$(call generator_copy,bias_512,cnr_cossin.sv,s/(cosine_correction_product + 29'd1048576)/(cosine_correction_product + 29'd1049088)/)
+	$(call generator_copy,lowest,cnr_pkg.sv,s/value < -40'sd32768/value < -40'sd65536/)
+	$(call cossin_sweep,$(GENERATOR_DIR)/rtl,$(GENERATOR_DIR)/rtl.log)
+	$(call cossin_sweep,$(GENERATOR_DIR)/bias_4,$(GENERATOR_DIR)/bias_4.log)
+	$(call cossin_sweep,$(GENERATOR_DIR)/bias_512,$(GENERATOR_DIR)/bias_512.log)
+	$(call cossin_sweep,$(GENERATOR_DIR)/lowest,$(GENERATOR_DIR)/lowest.log)
+	python3 model/generator_search.py --rtl $(GENERATOR_DIR)/rtl.log --mutant bias:4=$(GENERATOR_DIR)/bias_4.log \
+	--mutant bias:512=$(GENERATOR_DIR)/bias_512.log --mutant lowest:-65536=$(GENERATOR_DIR)/lowest.log
+	python3 model/generator_search.py --self-test --work $(GENERATOR_DIR)/self_test
+
 # Every check that continuous integration runs
 .PHONY: ci
 ci:
