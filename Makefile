@@ -447,13 +447,13 @@ generator-search:
 	cp $(GENERATOR_SOURCES) $(GENERATOR_DIR)/rtl/
 	$(call generator_copy,bias_4,cnr_cossin.sv,s/(cosine_correction_product + 29'd1048576)/(cosine_correction_product + 29'd1048580)/)
 	$(call generator_copy,bias_512,cnr_cossin.sv,s/(cosine_correction_product + 29'd1048576)/(cosine_correction_product + 29'd1049088)/)
-	$(call generator_copy,lowest,cnr_pkg.sv,s/value < -40'sd32768/value < -40'sd65536/)
+	$(call generator_copy,clamp_0,cnr_pkg.sv,s/return 16'sh8000;/return 16'sh0000;/)
 	$(call cossin_sweep,$(GENERATOR_DIR)/rtl,$(GENERATOR_DIR)/rtl.log)
 	$(call cossin_sweep,$(GENERATOR_DIR)/bias_4,$(GENERATOR_DIR)/bias_4.log)
 	$(call cossin_sweep,$(GENERATOR_DIR)/bias_512,$(GENERATOR_DIR)/bias_512.log)
-	$(call cossin_sweep,$(GENERATOR_DIR)/lowest,$(GENERATOR_DIR)/lowest.log)
+	$(call cossin_sweep,$(GENERATOR_DIR)/clamp_0,$(GENERATOR_DIR)/clamp_0.log)
 	python3 model/generator_search.py --rtl $(GENERATOR_DIR)/rtl.log --mutant bias:4=$(GENERATOR_DIR)/bias_4.log \
-	--mutant bias:512=$(GENERATOR_DIR)/bias_512.log --mutant lowest:-65536=$(GENERATOR_DIR)/lowest.log
+	--mutant bias:512=$(GENERATOR_DIR)/bias_512.log --mutant clamp:0=$(GENERATOR_DIR)/clamp_0.log
 	python3 model/generator_search.py --self-test --work $(GENERATOR_DIR)/self_test
 
 # Every check that continuous integration runs

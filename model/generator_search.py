@@ -58,12 +58,12 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def saturate(value, lowest=LOWEST):
-    """Saturate as saturate16 does, with its lower bound as given."""
+def saturate(value, clamp=LOWEST):
+    """Saturate as saturate16 does, returning clamp below the 16-bit range."""
     if value > 32767:
         return 32767
-    if value < lowest:
-        return -32768
+    if value < LOWEST:
+        return clamp
     return signed16(value)
 
 
@@ -207,8 +207,8 @@ def compare_sweeps(model, reference_path, mutants, failures):
 def mutant_argument(text):
     kind, _, rest = text.partition(":")
     value, _, path = rest.partition("=")
-    if kind not in ("bias", "lowest") or not path:
-        raise argparse.ArgumentTypeError("give bias:OFFSET=LOG or lowest:VALUE=LOG")
+    if kind not in ("bias", "clamp") or not path:
+        raise argparse.ArgumentTypeError("give bias:OFFSET=LOG or clamp:VALUE=LOG")
     return kind, int(value), path
 
 
@@ -216,7 +216,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", help="sweep log of the RTL as it stands")
     parser.add_argument("--mutant", action="append", default=[], type=mutant_argument,
-                        help="sweep log of a mutated copy, as bias:OFFSET=LOG or lowest:VALUE=LOG")
+                        help="sweep log of a mutated copy, as bias:OFFSET=LOG or clamp:VALUE=LOG")
     parser.add_argument("--model", default=MODEL_PATH, help="model to search, the project's by default")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--work", help="folder for the self-test's model copy")
