@@ -36,6 +36,7 @@ verdict() {
 
 # Model and generated files
 step model python3 -m unittest discover -s model
+step generator_search make generator-search
 step sine_table bash -c 'python3 scripts/make_sine_table.py build/ci/cnr_sine_table.sv && cmp build/ci/cnr_sine_table.sv rtl/common/cnr_sine_table.sv'
 
 # Function at each level
