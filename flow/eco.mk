@@ -12,7 +12,7 @@ ECO_PATCH := eco/rotator_table_wait.patch
 ECO_CHANGE := eco/rotator_table_wait.tcl
 ECO_START := $(BUILD_ROOT)/cnr_top/eco.odb
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*/*.* tests/*/*/*.* model/*.py)) design.json \
-	scripts/run_bench.sh
+	signoff/designs/cnr_engine.json scripts/run_bench.sh
 
 # The ECO build is the top's module with the top's constraints and macros
 TOP_$(ECO_BUILD) := cnr_top
@@ -36,6 +36,7 @@ $(ECO)/design.json: $(ECO)/stamps/source.sum
 	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH))
 	python3 scripts/eco_design.py $(ECO_SOURCE) > $@
+	python3 scripts/eco_design.py --design signoff/designs/cnr_engine.json $(ECO_SOURCE) > $(ECO)/cnr_engine.json
 	$(call finish,$<,$@)
 $(RTL_$(ECO_BUILD)): $(ECO)/design.json ;
 

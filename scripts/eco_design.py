@@ -9,16 +9,18 @@ import os
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="root of the patched copy, relative to the checkout's root")
+    parser.add_argument("--design", default="design.json", help="design file of the copy, relative to its root")
     arguments = parser.parse_args()
     source = arguments.source.rstrip("/")
 
     # Point every source, testbench and data path into the copy
-    with open(os.path.join(source, "design.json")) as handle:
+    with open(os.path.join(source, arguments.design)) as handle:
         design = json.load(handle)
     inside = lambda path: f"{source}/{path}"
     design["files"] = [inside(path) for path in design["files"]]
     design["inc"] = [inside(path) for path in design["inc"]]
-    design["model"] = inside(design["model"])
+    if "model" in design:
+        design["model"] = inside(design["model"])
     bench = design["bench"]
     bench["files"] = [inside(path) for path in bench["files"]]
     bench["inc"] = [inside(path) for path in bench["inc"]]

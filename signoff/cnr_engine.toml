@@ -1,5 +1,11 @@
 include = "signoff/cnr_engine.limits.toml"
-design = "signoff/designs/cnr_engine.json"
+design = "$engine_design"
+
+# The patched copy of release 1.4 has its own design file
+# (-D engine_design=build/cnr_top_eco/cnr_engine.json), so that the engine's
+# mutants can be drawn against that copy's testbench and cases.
+[vars]
+engine_design = "signoff/designs/cnr_engine.json"
 
 [files]
 synth = "build/cnr_engine/synth.v"
