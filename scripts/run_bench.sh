@@ -70,6 +70,11 @@ failed=0
 total_start=$EPOCHREALTIME
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+test=//; s/ .*//')
+  # Tell apart runs of one test on different case folders
+  cases=$(echo "$run" | sed -n 's/.*+cases=\([^ ]*\).*/\1/p')
+  if [ -n "$cases" ]; then
+    name="${name}_$(basename "$cases")"
+  fi
   log="$build/$name.log"
   start=$EPOCHREALTIME
   # shellcheck disable=SC2086

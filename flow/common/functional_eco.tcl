@@ -67,6 +67,10 @@ report_checks -path_delay max -group_path_count 5 > $build/reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build/reports/eco_hold.rpt
 report_checks -path_delay max -through $eco_pins -format full_clock_expanded > $build/reports/eco_patch_setup.rpt
 report_checks -path_delay min -through $eco_pins -format full_clock_expanded > $build/reports/eco_patch_hold.rpt
+if {[info exists eco_register_pins] && [llength $eco_register_pins]} {
+    report_checks -path_delay max -to $eco_register_pins -format full_clock_expanded > $build/reports/eco_register_setup.rpt
+    report_checks -path_delay min -to $eco_register_pins -format full_clock_expanded > $build/reports/eco_register_hold.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_limits.rpt
 report_design_area
 report_stage_figures eco [route_overflow $congestion_report] $drc_count

@@ -312,6 +312,7 @@ foreach {name master output pins} $eco_cells {
 
 # Free the spares' inputs from their ties and connect them
 set eco_pins {}
+set eco_register_pins {}
 foreach {name master output pins} $eco_cells {
     set spare [dict get $taken $name]
     foreach {pin signal} $pins {
@@ -327,6 +328,9 @@ foreach {name master output pins} $eco_cells {
     lassign [origin $spare] x y
     puts [format "metal eco: %s is %s %s at %.2f %.2f um" $name $master [plain_name $spare] $x $y]
     lappend eco_pins [get_pins "[$spare getName]/$output"]
+    if {[$master isSequential]} {
+        lappend eco_register_pins {*}[lmap {pin signal} $pins {get_pins "[$spare getName]/$pin"}]
+    }
 }
 foreach entry $moved {
     lassign $entry iterm signal
@@ -360,6 +364,8 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_checks -path_delay max -through $eco_pins -format full_clock_expanded > $build/reports/eco_global_setup.rpt
 report_checks -path_delay min -through $eco_pins -format full_clock_expanded > $build/reports/eco_global_hold.rpt
+report_checks -path_delay max -to $eco_register_pins -format full_clock_expanded > $build/reports/eco_global_register_setup.rpt
+report_checks -path_delay min -to $eco_register_pins -format full_clock_expanded > $build/reports/eco_global_register_hold.rpt
 
 # Route the touched nets, curing antennas with metal alone
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration \
