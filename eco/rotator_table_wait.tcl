@@ -14,6 +14,15 @@ set eco_cells {
     rotate_enable     sg13g2_inv_1     Y {A rotate_blocked}
 }
 
+# Groups of cells, each from the cluster nearest what it joins
+# The next state sits by the phase table's write registers, and the gate
+# by the AND that forms the job's rotation flag, so that no existing path
+# runs out to a distant cluster and back.
+set eco_groups {
+    next_state {table_loaded table_loaded_hold table_loaded_next}
+    enable     {rotate_blocked rotate_enable}
+}
+
 # Start pins that move to the change's signals
 # The rotator enable reaches the engines' job_rotate ports through one AND
 # with the pass decode, and that AND's input moves to rotate_enable.

@@ -132,8 +132,24 @@ proc cone_nets {patterns} {
     return $cone
 }
 
-# Resolve the sources and the moved pins
-set points {}
+# Put every cell in its group, all in one where the change names none
+if {![info exists eco_groups]} {
+    set eco_groups [list change [lmap {name master output pins} $eco_cells {set name}]]
+}
+set group_of [dict create]
+foreach {group names} $eco_groups {
+    foreach name $names {
+        dict set group_of $name $group
+    }
+}
+foreach {name master output pins} $eco_cells {
+    if {![dict exists $group_of $name]} {
+        error "metal eco: cell $name is in no group of eco_groups"
+    }
+}
+
+# Resolve the moved pins, and the places that each group joins
+set points [dict create]
 set moved {}
 foreach {source patterns signal} $eco_moves {
     lassign $source kind name
@@ -148,7 +164,7 @@ foreach {source patterns signal} $eco_moves {
             set output [output_iterm $inst]
             if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $cone [$output getNet]]} {
                 lappend moved [list $iterm $signal]
-                lappend points [origin $inst]
+                dict lappend points [dict get $group_of $signal] [origin $inst]
                 incr count
             }
         }
@@ -160,16 +176,10 @@ foreach {source patterns signal} $eco_moves {
 foreach {name master output pins} $eco_cells {
     foreach {pin signal} $pins {
         if {[llength $signal] == 2 && [lindex $signal 0] eq "register"} {
-            lappend points [origin [register_inst [lindex $signal 1]]]
+            dict lappend points [dict get $group_of $name] [origin [register_inst [lindex $signal 1]]]
         }
     }
 }
-set box_left [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
-set box_right [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
-set box_bottom [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
-set box_top [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
-puts [format "metal eco: the change joins %d places within %.1f %.1f to %.1f %.1f um" [llength $points] \
-    $box_left $box_bottom $box_right $box_top]
 
 # Find the free spares of every cluster
 proc on_tie {iterm} {
@@ -196,77 +206,104 @@ proc spare_free {inst} {
     }
     return 1
 }
-set clusters [dict create]
+set free [dict create]
+set centres [dict create]
+set members [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_c(\d+)_\d+$} [plain_name $inst] -> cluster]} {
-        dict lappend clusters $cluster $inst
+        dict lappend members $cluster $inst
+        if {[spare_free $inst]} {
+            dict lappend free [list $cluster [[$inst getMaster] getName]] $inst
+        }
     }
 }
-if {[dict size $clusters] == 0} {
+if {[dict size $members] == 0} {
     error "metal eco: the start database has no spare cells"
 }
-
-# Choose the cluster nearest the places the change joins
-set needed [dict create]
-foreach {name master output pins} $eco_cells {
-    dict incr needed $master
-}
-set choice {}
-foreach {cluster spares} $clusters {
-    set x [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 0}]] / [llength $spares]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 1}]] / [llength $spares]}]
-    set free [dict create]
-    foreach spare $spares {
-        if {[spare_free $spare]} {
-            dict lappend free [[$spare getMaster] getName] $spare
-        }
-    }
-    set enough 1
-    foreach {master count} $needed {
-        if {![dict exists $free $master] || [llength [dict get $free $master]] < $count} {
-            set enough 0
-        }
-    }
-    if {!$enough} {
-        continue
-    }
-    set detour [expr {max(0.0, $box_left - $x, $x - $box_right) + max(0.0, $box_bottom - $y, $y - $box_top)}]
-    set total [tcl::mathop::+ {*}[lmap point $points {
-        expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
-    }]]
-    if {$choice eq "" || $detour < [lindex $choice 1] || ($detour == [lindex $choice 1] && $total < [lindex $choice 2])} {
-        set choice [list $cluster $detour $total $x $y $free]
-    }
-}
-if {$choice eq ""} {
-    error "metal eco: no cluster has free spares of every master in $needed"
-}
-lassign $choice cluster detour total cluster_x cluster_y free
-puts [format "metal eco: cluster %s at %.1f %.1f um, detour %.1f um, budget %.1f um" $cluster $cluster_x $cluster_y \
-    $detour $spare_max_distance]
-if {$detour > $spare_max_distance} {
-    error "metal eco: the nearest cluster with the spares lies $detour um from the change, over the budget"
+foreach {cluster spares} $members {
+    dict set centres $cluster [list \
+        [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 0}]] / [llength $spares]}] \
+        [expr {[tcl::mathop::+ {*}[lmap spare $spares {lindex [origin $spare] 1}]] / [llength $spares]}]]
 }
 
-# Take a spare for each cell
+# Choose each group's cluster, nearest the places that the group joins
+# The detour is the distance from the cluster's centre to the bounding box
+# of those places, and it is held to the budget.
+set taken [dict create]
+set cluster_of [dict create]
+foreach {group names} $eco_groups {
+    if {![dict exists $points $group]} {
+        error "metal eco: group $group joins no register or moved pin, so nothing places it"
+    }
+    set places [dict get $points $group]
+    set left [tcl::mathfunc::min {*}[lmap point $places {lindex $point 0}]]
+    set right [tcl::mathfunc::max {*}[lmap point $places {lindex $point 0}]]
+    set bottom [tcl::mathfunc::min {*}[lmap point $places {lindex $point 1}]]
+    set top [tcl::mathfunc::max {*}[lmap point $places {lindex $point 1}]]
+    set needed [dict create]
+    foreach {name master output pins} $eco_cells {
+        if {[dict get $group_of $name] eq $group} {
+            dict incr needed $master
+        }
+    }
+    set choice {}
+    foreach {cluster centre} $centres {
+        lassign $centre x y
+        set enough 1
+        foreach {master count} $needed {
+            set key [list $cluster $master]
+            if {![dict exists $free $key] || [llength [dict get $free $key]] < $count} {
+                set enough 0
+            }
+        }
+        if {!$enough} {
+            continue
+        }
+        set detour [expr {max(0.0, $left - $x, $x - $right) + max(0.0, $bottom - $y, $y - $top)}]
+        set total [tcl::mathop::+ {*}[lmap point $places {
+            expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+        }]]
+        if {$choice eq "" || $detour < [lindex $choice 1] || ($detour == [lindex $choice 1] && $total < [lindex $choice 2])} {
+            set choice [list $cluster $detour $total]
+        }
+    }
+    if {$choice eq ""} {
+        error "metal eco: no cluster has free spares of every master that group $group needs ($needed)"
+    }
+    lassign $choice cluster detour
+    lassign [dict get $centres $cluster] x y
+    puts [format "metal eco: group %s joins %d places within %.1f %.1f to %.1f %.1f um" $group [llength $places] \
+        $left $bottom $right $top]
+    puts [format "metal eco: group %s takes cluster %s at %.1f %.1f um, detour %.1f um, budget %.1f um" $group $cluster \
+        $x $y $detour $spare_max_distance]
+    if {$detour > $spare_max_distance} {
+        error "metal eco: the nearest cluster with the spares of group $group lies $detour um away, over the budget"
+    }
+    dict set cluster_of $group $cluster
+    foreach {name master output pins} $eco_cells {
+        if {[dict get $group_of $name] eq $group} {
+            set key [list $cluster $master]
+            set spares [dict get $free $key]
+            dict set taken $name [lindex $spares 0]
+            dict set free $key [lrange $spares 1 end]
+        }
+    }
+}
+
+# Lift the spares' dont_touch while the change connects them
 # The spare gates are dont_touch, which forbids any connection, so the mark
 # comes off while the change connects them and goes back after.
-set taken [dict create]
 set untouched {}
-foreach {name master output pins} $eco_cells {
-    set spares [dict get $free $master]
-    set spare [lindex $spares 0]
-    dict set taken $name $spare
-    dict set free $master [lrange $spares 1 end]
+foreach {name spare} $taken {
     if {[$spare isDoNotTouch]} {
         $spare setDoNotTouch 0
         lappend untouched $spare
     }
 }
 
-# Resolve a signal to its net, a copy nearest the cluster where allowed
+# Resolve a signal to its net, a copy nearest the cell's cluster where allowed
 set signals [dict create]
-proc signal_net {signal} {
+proc signal_net {signal cell} {
     if {[llength $signal] == 1} {
         if {![dict exists $::signals $signal]} {
             error "metal eco: no cell of the change is named $signal"
@@ -281,10 +318,11 @@ proc signal_net {signal} {
     if {$kind ne "copy"} {
         error "metal eco: signal kind $kind is neither register nor copy"
     }
+    lassign [dict get $::centres [dict get $::cluster_of [dict get $::group_of $cell]]] cluster_x cluster_y
     set best {}
     foreach copy [net_copies $net] {
         lassign [origin [driver_inst $copy]] x y
-        set distance [expr {abs($x - $::cluster_x) + abs($y - $::cluster_y)}]
+        set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $copy $distance]
         }
@@ -320,7 +358,7 @@ foreach {name master output pins} $eco_cells {
         if {![on_tie $iterm]} {
             error "metal eco: [plain_name $spare]/$pin is not on a tie cell"
         }
-        set net [signal_net $signal]
+        set net [signal_net $signal $name]
         $iterm disconnect
         $iterm connect $net
         puts [format "metal eco: %s %s/%s <- %s" $name [plain_name $spare] $pin [plain_name $net]]
@@ -328,7 +366,7 @@ foreach {name master output pins} $eco_cells {
     lassign [origin $spare] x y
     puts [format "metal eco: %s is %s %s at %.2f %.2f um" $name $master [plain_name $spare] $x $y]
     lappend eco_pins [get_pins "[$spare getName]/$output"]
-    if {[$master isSequential]} {
+    if {[[$spare getMaster] isSequential]} {
         lappend eco_register_pins {*}[lmap {pin signal} $pins {get_pins "[$spare getName]/$pin"}]
     }
 }
@@ -336,7 +374,7 @@ foreach entry $moved {
     lassign $entry iterm signal
     set inst [$iterm getInst]
     $iterm disconnect
-    $iterm connect [signal_net $signal]
+    $iterm connect [signal_net $signal $signal]
     puts [format "metal eco: %s/%s moves to %s" [plain_name $inst] [[$iterm getMTerm] getName] $signal]
 }
 
