@@ -331,9 +331,10 @@ Configuration
    Configuration packets share the input stream, marked by
    ``s_axis_tuser``. Whatever inserts them in front of the block must send
    each packet whole, with no sample inside it. Reset does not clear the
-   phase table, so after power-up you must load it before the first block
-   reaches pass 2. The simplest way is to send the table load before the
-   first sample.
+   phase table, and from release 1.4 the block rotates by 0 after every
+   reset until a table load has begun, so you must load the whole table
+   after power-up and after every reset. The simplest way is to send the
+   table load before the first sample.
 
 Range FFT
    The range FFT receives 768 samples a block, with ``m_axis_tlast`` on the
@@ -368,16 +369,22 @@ The ``rate`` run fails if its queue exceeds 1,473 samples.
 Start-up
 --------
 
-After power-up and reset the block rotates every bin by 0, so the range FFT
-receives the stream without the nonlinearity correction but with no sample
-that depends on the SRAMs' power-up contents. To start the corrected stream:
+After power-up and after every reset the block rotates every bin by 0, so
+the range FFT receives the stream without the nonlinearity correction but
+with no sample that depends on the SRAMs' power-up contents. To start the
+corrected stream:
 
 1. Load the phase table (a table load of 512 data beats).
 2. Write ``ROTATOR_ENABLE`` = 1.
 
-The first block whose last sample follows the register write is corrected,
-as Baryte-CNR interface, Holds gives it. The table load and the write may be
-sent while samples flow.
+The two packets may come in either order, and while samples flow. The first
+block whose last sample follows both is corrected, as Baryte-CNR interface,
+Holds and Table state give it. Up to release 1.3 the write alone turned the
+rotation on, so a chip that wrote ``ROTATOR_ENABLE`` = 1 first, or after a
+reset without a new load, received blocks rotated by the table's power-up
+contents or by its last load. From release 1.4 the block also waits until a
+load after the reset has completed a word. That load must be the whole
+table, since the words that it leaves out keep their old contents.
 
 Release 1.0 reset ``ROTATOR_ENABLE`` to 1, so a chip that sent samples before
 loading the table received every block rotated by the table's power-up
@@ -401,8 +408,10 @@ A reset in traffic does the following:
   range FFT must drop the partial frame when it sees the block's reset.
 - The registers return to their reset values (``DECHIRP_OFFSET`` = 0,
   ``ROTATOR_ENABLE`` = 0), so you must write them again if you use other
-  values. The phase table keeps its contents. In release 1.0
-  ``ROTATOR_ENABLE`` reset to 1.
+  values. The phase table keeps its contents, but from release 1.4 the
+  block rotates by 0 until a table load after the reset, so load the whole
+  table again before you write ``ROTATOR_ENABLE`` = 1 or soon after. In
+  release 1.0 ``ROTATOR_ENABLE`` reset to 1.
 - A held configuration header, the beat behind it, and configuration beats
   taken in the two cycles before the streams stop take no effect. Send such
   a packet again after the reset.

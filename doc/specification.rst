@@ -726,6 +726,54 @@ of it or west where the east is taken, because repair and the clock tree's
 legalization fill every gap of the engine's dense core. The router's stage
 removes the blockage just before decap goes in.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change in metal alone runs as the ECO stage on the routed database
+(``flow/common/functional_eco.tcl`` with ``ECO_CHANGE``), as release 1.4
+does. The change is a short Tcl file in ``eco/`` beside the RTL patch. It
+names each cell of the new logic, the spare master that the cell takes and
+the signal on each input, and the start pins that move to a new signal.
+
+.. table:: Signals of a change
+
+   =====================  ================================================================
+   Signal                 Net
+   =====================  ================================================================
+   name of a change cell  That cell's output. A spare flop keeps its output net, which its scan chain reads.
+   ``{register NAME}``    The output of the register that synthesis named after the RTL register ``NAME``
+   ``{copy NAME}``        That output or a copy of it behind buffers, whichever is driven nearest the cluster
+   =====================  ================================================================
+
+A move names a source and a set of start pins (``engines*/job_rotate``,
+say). The loads of the source that lie on a combinational path to those
+pins move to the change's signal, and no other load does.
+
+The change may split its cells into groups, and each group comes from one
+cluster, the one with free spares of every master that the group needs
+whose centre lies nearest the bounding box of the registers and moved pins
+that the group joins. That distance is the detour of the group's paths, and
+it is held to the budget of the table above (260 um at the top, 170 um in
+an engine). A change without groups is one group. Release 1.4 puts the
+next state of its register beside the table's write registers and the gate
+beside the AND that it feeds, because one cluster between them would send
+the enable's path 1.4 mm out and back. A spare is free while all
+its data inputs hang on its own tie and a gate's output is open. Taking it
+moves every data input to the change's nets, so its tie then drives
+nothing and stays in place. A spare flop keeps its clock, its tie-high
+reset, its scan input and enable and its place in the chain. Inputs of the
+change come from the named registers' own nets. The stage then takes the
+wires off every net whose pins changed, routes those nets globally and in
+detail, and cures antennas with metal alone.
+
+The stage stops before any edit when no cluster has the spares within the
+budget or when a source or start pin matches nothing. It stops after
+routing when the router leaves a violation or an antenna, because a cure
+would need a cell, and when any cell was added, removed, moved or resized.
+A change that needs more buffering than the spares give, or a net that the
+router cannot close without moving a cell, is then made with new cells in
+the 40 free sites beside the cluster, and is no longer metal-only.
+
 Decap
 ~~~~~
 
@@ -1029,6 +1077,8 @@ Releases
             from parasitics at each corner, function of 1.1
    1.3      Power measures P1 to P7, SRAM read registers held at   Both levels from RTL to GDS
             their pins, function and abstract of 1.2
+   1.4      The rotator waits for a table load after every reset   Metal-only ECO on the spare cells
+            (Baryte-CNR interface, Table state)                    of the routed top of release 1.3
    =======  =====================================================  ====================================
 
 In release 1.0 a stream that started before the phase table was loaded was
@@ -1048,3 +1098,17 @@ measures of Power above, and places each SRAM read-data register against
 its pin (see SRAM read). Its function, schedule, pins, outline and
 constraints are those of release 1.2, and its hand-off constraints count
 the port budgets from a functional register.
+
+Release 1.4 closes the hazard that releases 1.1 to 1.3 left open. A chip
+that wrote ``ROTATOR_ENABLE`` = 1 before loading the table got blocks
+rotated by the table's power-up contents, or after a reset by whatever an
+earlier load had left. The block now keeps the *table loaded* state of
+Baryte-CNR interface, Table state, and rotates by 0 until a load after the
+reset has completed a word. It is the first change made in metal alone.
+The register is a spare ``sg13g2_sdfrbpq_1``, and its next state and the
+gated enable are four spare gates of two clusters (see Metal-only changes),
+so every cell of release 1.3 keeps its master and place, and the layers
+below Metal1 are those of release 1.3. The engine, the top's pins, outline,
+LEF abstract and constraints are those of release 1.3. The sources keep the
+RTL of release 1.3, and the patch in ``eco/`` gives release 1.4's RTL,
+model and cases in a copy, as for release 1.1.
