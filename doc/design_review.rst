@@ -358,10 +358,11 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - The patch of release 1.4 also gives the model the table-loaded state
        and regenerates both cases. Stream 1 of ``sweep`` loads one word
        after its reset, so that its cuts still meet a rotating pass 2, and
-       new case folders test the rule.
+       the case folder ``table_state`` tests the rule.
      - ``make eco-model`` and ``make eco-bench`` (every run of the locked
-       testbench on the patched copy, with the new case folders), and the
-       new runs seen to fail on the release 1.3 RTL
+       testbench on the patched copy, with run ``reset`` on
+       ``table_state``), that run seen to fail on the release 1.3 RTL and
+       on three mutants of the new register
    * - 33
      - The interface first stated the rule by cycle: the bit is set when
        the word's second beat is written, and read at the block's last
@@ -371,7 +372,8 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - Minor
      - The rule is stated in the order of the input stream (Baryte-CNR
        interface, Table state), as the model and the hardware behave.
-     - New case with a sample right behind a word's second beat
+     - Stream 10 of ``table_state``, whose first sample follows a word's
+       second beat directly
    * - 34
      - The interface said that a chip that enables the rotator before its
        load gets no block rotated by old or power-up contents. One completed
