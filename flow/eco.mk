@@ -77,5 +77,5 @@ eco-xcheck: $(ECO)/design.json
 # release 1.4 are equal, and the same XOR finds a cell moved by one site
 .PHONY: xor-base-layers
 xor-base-layers: $(BUILD_ROOT)/cnr_top/final.gds $(ECO)/final.gds
-	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $^
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) --picture $(ECO)/xor.png $^
 	$(PYTHON_EXE) scripts/xor_base_layers.py --self-test --threads $(THREADS) $^

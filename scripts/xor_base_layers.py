@@ -16,9 +16,9 @@ INTERCONNECT = {
 }
 
 
-def xor_layers(before, after, threads):
+def xor_layers(before, after, threads, output=None):
     """Return {(layer, datatype): flat difference count} from a hierarchical XOR."""
-    command = ["strmxor", "-u", "-n", str(threads), str(before), str(after)]
+    command = ["strmxor", "-u", "-n", str(threads), str(before), str(after)] + ([str(output)] if output else [])
     print("xor:", " ".join(command), flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     text = result.stdout + result.stderr
@@ -44,8 +44,8 @@ def xor_layers(before, after, threads):
     return differences
 
 
-def judge(before, after, threads):
-    differences = xor_layers(before, after, threads)
+def judge(before, after, threads, output=None):
+    differences = xor_layers(before, after, threads, output)
     base = {key: count for key, count in differences.items() if key[0] not in INTERCONNECT}
     for (layer, datatype), count in sorted(differences.items()):
         name = INTERCONNECT.get(layer, "base layer")
@@ -74,12 +74,61 @@ def moved_copy(gds, work):
     return path
 
 
+def draw(before, differences, picture):
+    """Draw the shapes that differ over the die outline and the macros' outlines."""
+    import klayout.db as db
+    import klayout.lay as lay
+
+    start = db.Layout()
+    start.read(str(before))
+    changed = db.Layout()
+    changed.read(str(differences))
+    sheet = db.Layout()
+    sheet.dbu = changed.dbu
+    top = sheet.create_cell(start.top_cell().name)
+    outline = sheet.layer(1000, 0)
+    macros = sheet.layer(1001, 0)
+    die = start.top_cell().dbbox()
+    top.shapes(outline).insert(db.DBox(die))
+    for instance in start.top_cell().each_inst():
+        if instance.cell.name.startswith(("RM_IHPSG13", "cnr_engine")):
+            top.shapes(macros).insert(instance.dbbox())
+    for index in changed.layer_indexes():
+        info = changed.get_info(index)
+        top.shapes(sheet.layer(info.layer, info.datatype)).insert(changed.top_cell().begin_shapes_rec(index))
+    drawing = Path(picture).with_suffix(".gds")
+    sheet.write(str(drawing))
+
+    # Colour each metal, and leave the outlines as thin frames
+    colours = {8: 0x7f00ff, 10: 0x0000ff, 30: 0x00a000, 50: 0xd00000, 67: 0xff8000, 126: 0x00c0c0}
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(str(drawing), True)
+    view.max_hier()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        number = properties.source_layer
+        colour = colours.get(number, 0x000000 if number == 1000 else 0xb0b0b0)
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 1
+        properties.width = 1 if number >= 1000 else 3
+        view.set_layer_properties(layer, properties)
+        layer.next()
+    view.zoom_box(die)
+    view.save_image(str(picture), 1600, int(1600 * die.height() / die.width()))
+    print(f"xor: drew the differences in {picture}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="GDS of the start layout")
     parser.add_argument("after", help="GDS of the changed layout")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--self-test", action="store_true", help="XOR the start against a copy with one moved cell")
+    parser.add_argument("--picture", help="PNG of the shapes that differ, drawn over the die")
     arguments = parser.parse_args()
 
     for path in (arguments.before, arguments.after):
@@ -96,7 +145,13 @@ def main():
                     return 1
             print("xor self-test: PASS, the moved cell was found")
             return 0
-        same = judge(arguments.before, arguments.after, arguments.threads)
+        if arguments.picture:
+            with tempfile.TemporaryDirectory() as work:
+                output = Path(work) / "differences.gds"
+                same = judge(arguments.before, arguments.after, arguments.threads, output)
+                draw(arguments.before, output, arguments.picture)
+        else:
+            same = judge(arguments.before, arguments.after, arguments.threads)
     except RuntimeError as error:
         print(f"xor: {error}")
         return 1
