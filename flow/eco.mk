@@ -79,3 +79,9 @@ eco-xcheck: $(ECO)/design.json
 xor-base-layers: $(BUILD_ROOT)/cnr_top/final.gds $(ECO)/final.gds
 	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) --picture $(ECO)/xor.png $^
 	$(PYTHON_EXE) scripts/xor_base_layers.py --self-test --threads $(THREADS) $^
+
+# The proof of the ECO's netlist reads the patched copy, and sign-off reads
+# its synthesis too
+ifeq ($(LEVEL),$(ECO_BUILD))
+equiv: $(ECO)/synth.v
+endif
