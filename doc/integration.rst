@@ -10,17 +10,21 @@ to the range FFT from its east edge, on one 130 MHz clock. The top level
 Baryte-CNR interface, and the sizes are derived in Baryte-CNR specification,
 Sizes and margins.
 
-These notes describe release 1.3. Its function is that of release 1.2
-and 1.1, whose only change from release 1.0 is the reset value of
-``ROTATOR_ENABLE`` (see Start-up). Release 1.3 takes 19% of the power out
-(see Power) and keeps the pins, outline, supplies and constraints of
-release 1.2, so its GDS replaces release 1.2's in your floorplan (see Views
-and corners). Run T23 gave SIGNOFF PASS at both levels from a clean
-checkout, and run T24 passed the release bars at both. Every figure below
+These notes describe release 1.4. Its only change from release 1.3 is that
+the block rotates by 0 after every reset until a table load has begun (see
+Start-up and Reset), made in metal alone on the routed top of release 1.3,
+so its GDS replaces release 1.3's in your floorplan with the same pins,
+outline, supplies, LEF abstract and constraints (see Views and corners).
+Release 1.3 took 19% of the power out of release 1.2 (see Power). Run T27
+gave SIGNOFF PASS at the engine and at the top of release 1.4 from a clean
+checkout, and run T28 passed the release bars at both. Every figure below
 names the run it comes from, as listed in the runs table of Runs. A figure
 comes from the sign-off command's reports of that run unless the text gives
-it as the layout flow's. Figures of runs T4 to T9 belong to the layouts of
-release 1.0 and are given where release 1.3 was not measured again.
+it as the layout flow's. The engine and the top's cells are those of run
+T23, whose figures stand where T27 did not change them: T27's top figures
+differ from T23's by 1 ps of setup and hold and 0.002 mW of power.
+Figures of runs T4 to T9 belong to the layouts of release 1.0 and are given
+where later releases were not measured again.
 
 Outline and keep-out
 --------------------
@@ -473,6 +477,8 @@ buffers.
    ==============  ========  ======  ============  ==================================  ======
 
 Each engine instance holds its own 48 clusters, so the block has 134 in all.
+Release 1.4 took five spares of the top (a flop and two gates of cluster
+002, two gates of cluster 013) for its change, and the rest are free.
 A spare is named ``spare_c<cluster>_<cell>`` and its tie cells
 ``spare_c<cluster>_<cell>_tie`` (``sg13g2_tielo``) and, for a flop,
 ``spare_c<cluster>_<cell>_tiehi`` on ``RESET_B``. The logic spares' outputs
@@ -578,6 +584,11 @@ Views and corners
 routed layouts of both levels. ``make check-views`` times the routed top at
 each corner, reads the views into a trial chip and compares the two, and
 reads each mode's constraints on the hand-off netlist.
+
+Release 1.4's LEF and both modes' constraints are byte for byte those of
+release 1.3, and its cells stand where release 1.3's do. Its GDS, netlist
+and SPEF carry the change, and its Liberty views differ from release 1.3's
+by 2.3 ps at most (run T27, ``scripts/compare_views.py``).
 
 Release 1.3 keeps the outline, pins, pin order, pin shapes, obstructions
 and supplies of releases 1.1 and 1.2, so your floorplan and the routes to
