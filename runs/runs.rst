@@ -9,8 +9,11 @@ T16 and T17 were run on the layouts that T15 built, T16 at the later
 commit that holds T15's recorded figures. T18 and T19 were run in working
 copies, T24 on the layouts that T23 built at the commit that holds T23's
 recorded figures, and T25 in a working copy of T23's commit whose routed
-DEFs equal T23's.
-``cnr_top_eco`` is the top of release 1.1. Slack is at the slow corner
+DEFs equal T23's. T28 was run on the layouts that T27 built at the commit
+that holds T27's recorded figures, and T29 in a working build whose ECO
+DEF equals T27's.
+``cnr_top_eco`` is the top of release 1.1 in T11 to T14 and of release 1.4
+from T26 on. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
 placed at the level, without macros, filler and decap.
@@ -60,6 +63,15 @@ placed at the level, without macros, filler and decap.
    T24     ec43263   cnr_engine   release     +0.819    0         +0.065      2          0           838,489
    T24     ec43263   cnr_top      release     +1.369    0         +0.065      5          0           331,299
    T25     88d6ff8   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T26     5049d5d   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T26     5049d5d   cnr_top      sign-off    +1.369    0         +0.065      5          0           331,299
+   T26     5049d5d   cnr_top_eco  ECO         not run   not run   not run     5          0           331,299
+   T27     ebdb216   cnr_engine   sign-off    +0.819    0         +0.065      2          0           838,489
+   T27     ebdb216   cnr_top      sign-off    +1.369    0         +0.065      5          0           331,299
+   T27     ebdb216   cnr_top_eco  sign-off    +1.368    0         +0.065      5          0           331,299
+   T28     ce4b62f   cnr_engine   release     +0.819    0         +0.065      2          0           838,489
+   T28     ce4b62f   cnr_top_eco  release     +1.368    0         +0.065      5          0           331,299
+   T29     ebdb216   cnr_top_eco  DRC only    n/a       n/a       n/a         n/a        0           n/a
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -71,6 +83,9 @@ placed at the level, without macros, filler and decap.
                                 release 1.1 and in the sources from 41631ca
    1.3      b7d4a64 to 563bcbf  Power measures P1 to P7 (specification,         Power report of run T15: 46.4 mW an
                                 Power)                                          engine, half of it in registers
+   1.4      b9b4381 to ebdb216  ``table_loaded`` in the phase table unit gates  The hazard of rotating by an
+                                the rotation flag, as a patch in eco/ (sources  unloaded table, open since release
+                                unchanged)                                      1.1 (design review, rows 32 to 35)
    =======  ==================  ==============================================  ====================================
 
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
@@ -99,6 +114,10 @@ before any repair. Records of the runs that decided something:
   failed as recorded), sign-off from a clean checkout (T23), the release
   runs (T24), and the top's DRC with the kit's extra rules and the strict
   antenna deck (T25).
+- T26 to T29: release 1.4, the metal-only ECO on the routed top of release
+  1.3, its first clean run (T26, failed), sign-off from a clean checkout
+  (T27), the release runs (T28), and the ECO top's DRC with the kit's extra
+  rules and the strict antenna deck (T29).
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
