@@ -130,6 +130,24 @@ equivalent and mutant 19 set aside, and its control draw is caught 20 of
 branch's base, and each level has one survivor in its draw of all that no
 test can catch.
 
+Draw on the patched copy of release 1.4
+---------------------------------------
+
+The ECO's configuration (``signoff/cnr_top_eco.toml``) draws the top's
+mutants from the patched copy, with its cases and its run on
+``table_state``, and ``signoff run signoff/cnr_engine.toml -D
+engine_design=build/cnr_top_eco/cnr_engine.json`` draws the engine's
+against the same cases. In run T27 and its release run T28 the figures are
+those of the table above: the top 29 of 30 (survivor 14) and 20 of 20, the
+engine 29 of 30 (survivor 2) and 18 of 20, 14 of 20 (70.0%) by the
+top-level testbench alone, with survivors 92 and 93. No mutant of either
+draw falls in the change's logic (``table_loaded`` and the gated
+rotation flag), so there is no new survivor there. Hand-made mutants of
+that logic in scratch copies (the register held at 1, its reset lost, and
+set by any table write) each fail the ``table_state`` run, and
+``ram_mask[2]`` in place of ``ram_mask[3]`` is equivalent, since the two
+bits are always equal.
+
 Not run
 -------
 
