@@ -137,10 +137,12 @@ The ECO's configuration (``signoff/cnr_top_eco.toml``) draws the top's
 mutants from the patched copy, with its cases and its run on
 ``table_state``, and ``signoff run signoff/cnr_engine.toml -D
 engine_design=build/cnr_top_eco/cnr_engine.json`` draws the engine's
-against the same cases. In run T27 and its release run T28 the figures are
-those of the table above: the top 29 of 30 (survivor 14) and 20 of 20, the
-engine 29 of 30 (survivor 2) and 18 of 20, 14 of 20 (70.0%) by the
-top-level testbench alone, with survivors 92 and 93. No mutant of either
+against the same cases. The top's draw in run T27 and its release run T28
+gave 29 of 30 (survivor 14) and 20 of 20. The engine's draw against the
+patched cases, run with ``--only lock,design,bench,mutants`` on the final
+patch, gave 29 of 30 (survivor 2) and 18 of 20, 14 of 20 (70.0%) by the
+top-level testbench alone, with survivors 92 and 93, the figures of the
+table above. No mutant of either
 draw falls in the change's logic (``table_loaded`` and the gated
 rotation flag), so there is no new survivor there. Hand-made mutants of
 that logic in scratch copies (the register held at 1, its reset lost, and
