@@ -1,34 +1,10 @@
 # Metal-only ECO on spare cells
-#
-# A change is a Tcl file (ECO_CHANGE) that sets two lists:
-#
-#   eco_cells  name master output {pin signal ...} for each cell of the
-#              change, in the order the change reads best. The cell takes a
-#              free spare of that master, and its output becomes the signal
-#              "name".
-#   eco_moves  source {pin patterns} signal: the loads of the source that
-#              lie on combinational paths to the given pins move to the
-#              change's signal.
-#
-# A signal is the name of a cell of the change, {register NAME}, the output
-# net of the register that synthesis named after the RTL register NAME, or
-# {copy NAME}, the same register's output or any copy of it behind buffers,
-# whichever is driven nearest the cluster.
-#
-# Every cell of a change comes from one spare cluster. The cluster is the one
-# with free spares of every master that the change needs whose centre lies
-# nearest the bounding box of the registers and moved pins that the change
-# joins. That distance is the detour of the new paths, and it must stay
-# within spare_max_distance, the budget of Baryte-CNR specification, Spare
-# cells. A spare is free while its inputs hang on tie cells and a gate's
-# output is open. A spare flop keeps its clock, its tie-high reset and its
-# scan connections, and gives its output net to the change.
-#
-# The change stops with an error, before any edit, when no cluster has the
-# spares that it needs within the budget, or a source or pin matches
-# nothing. It stops after routing when the router leaves violations or an
-# antenna, because a cure would need a cell, or when any cell was added,
-# removed, moved or resized.
+
+# The change file (ECO_CHANGE) sets eco_cells, entries of name, spare master,
+# output pin and {pin signal ...}; eco_moves, entries of source, {pin
+# patterns} and signal; and eco_groups, entries of group and {cell names},
+# one group for the whole change if it sets none. A signal is a cell of the
+# change, {register NAME} or {copy NAME}.
 
 source $::env(ECO_CHANGE)
 set dbu [$block getDbUnitsPerMicron]
