@@ -493,7 +493,7 @@ signoff:
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/$(ECO_BUILD)/eco.def || status=1; \
-	$(MAKE) --no-print-directory xor-base-layers || status=1; \
+	$(MAKE) --no-print-directory xor-base-layers XOR_PICTURE=1 || status=1; \
 	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 

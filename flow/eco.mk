@@ -75,9 +75,10 @@ eco-xcheck: $(ECO)/design.json
 
 # Mask-level check of the change: the layers below Metal1 of release 1.3 and
 # release 1.4 are equal, and the same XOR finds a cell moved by one site
+# XOR_PICTURE=1 also draws the shapes that differ into build/cnr_top_eco/xor.png.
 .PHONY: xor-base-layers
 xor-base-layers: $(BUILD_ROOT)/cnr_top/final.gds $(ECO)/final.gds
-	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) --picture $(ECO)/xor.png $^
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(if $(XOR_PICTURE),--picture $(ECO)/xor.png) $^
 	$(PYTHON_EXE) scripts/xor_base_layers.py --self-test --threads $(THREADS) $^
 
 # The proof of the ECO's netlist reads the patched copy, and sign-off reads
