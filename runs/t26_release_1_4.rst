@@ -92,9 +92,9 @@ with KLayout's hierarchical XOR (``scripts/xor_base_layers.py``)::
    xor: 0 base layers differ, 8 interconnect layers differ
    xor: PASS, the layers below Metal1 are equal
 
-Its self-test moves one ``sg13g2_inv_2`` of the top by 0.48 um in a copy of
-the 1.4 GDS, and the same XOR then finds Activ, GatPoly, Cont and pSD
-changed::
+Its self-test clips a 42 x 44 um window of the 1.4 top around an
+``sg13g2_inv_2``, moves that cell by 0.48 um in a second copy of the
+window, and the same XOR then finds Activ, GatPoly, Cont and pSD changed::
 
    xor: 4 base layers differ, 2 interconnect layers differ
    xor self-test: PASS, the moved cell was found

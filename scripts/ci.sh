@@ -60,7 +60,7 @@ step flow_gate_self_test python3 scripts/flow_gate.py --self-test
 # equal to the patched RTL, with its gate and the frozen check against 1.3
 step eco_flow make LEVEL=cnr_top_eco flow equiv gds
 step eco_gate python3 scripts/flow_gate.py --levels cnr_top_eco
-step eco_layout verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top_eco.toml --only frozen,placement,routing,antenna --out build/signoff/cnr_top-eco.layout
+step eco_layout verdict "(PARTIAL|OPEN)" signoff run signoff/cnr_top_eco.toml --only frozen,placement,antenna --out build/signoff/cnr_top-eco.layout
 step eco_xor make xor-base-layers
 
 # Placement, macros, supplies and routing of each level

@@ -55,23 +55,34 @@ def judge(before, after, threads, output=None):
 
 
 def moved_copy(gds, work):
-    """Write a copy of the GDS with one standard cell of its top cell moved by one site."""
+    """Clip a window around one standard cell of the top, and write it as it is and with that cell moved by one site."""
     import klayout.db as db
 
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
     for instance in top.each_inst():
-        name = instance.cell.name
-        if name.startswith("sg13g2_inv_") or name.startswith("sg13g2_nand2_"):
-            print(f"xor: self-test moves {name} at {instance.dtrans.disp} by 0.48 um")
-            instance.transform(db.DTrans(db.DVector(0.48, 0.0)))
+        if instance.cell.name.startswith(("sg13g2_inv_", "sg13g2_nand2_")):
+            window = instance.dbbox().enlarged(20.0, 20.0)
             break
     else:
         raise RuntimeError("self-test: the top cell places no inverter or NAND to move")
-    path = Path(work) / "moved.gds"
-    layout.write(str(path))
-    return path
+    clip = layout.cell(layout.clip(top.cell_index(), window))
+    options = db.SaveLayoutOptions()
+    options.select_cell(clip.cell_index())
+    original = Path(work) / "window.gds"
+    layout.write(str(original), options)
+
+    # Move the first inverter or NAND inside the window
+    for instance in clip.each_inst():
+        if instance.cell.name.startswith(("sg13g2_inv_", "sg13g2_nand2_")):
+            print(f"xor: self-test moves {instance.cell.name} at {instance.dtrans.disp} by 0.48 um, "
+                  f"in a {window.width():.1f} x {window.height():.1f} um window of the top")
+            instance.transform(db.DTrans(db.DVector(0.48, 0.0)))
+            break
+    moved = Path(work) / "moved.gds"
+    layout.write(str(moved), options)
+    return original, moved
 
 
 def draw(before, differences, picture):
@@ -139,8 +150,8 @@ def main():
     try:
         if arguments.self_test:
             with tempfile.TemporaryDirectory() as work:
-                moved = moved_copy(arguments.after, work)
-                if judge(arguments.after, moved, arguments.threads):
+                original, moved = moved_copy(arguments.after, work)
+                if judge(original, moved, arguments.threads):
                     print("xor self-test: FAIL, the moved cell gave no difference below Metal1")
                     return 1
             print("xor self-test: PASS, the moved cell was found")
