@@ -62,7 +62,8 @@
       "+test=rate",
       "+test=reset_sweep",
       "+test=reset_phase",
-      "+test=power_up +verilator+rand+reset+2"
+      "+test=power_up +verilator+rand+reset+2",
+      "+test=reset +verilator+rand+reset+2 +cases=tests/cases/table_state"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,6 +326,7 @@ class StreamProcessor:
     def reset(self):
         self.dechirp_offset = 0
         self.rotator_enable = 0
+        self.table_loaded = False
         self.state = WAIT_HEADER
         self.table_word = 0
         self.table_half = 0
@@ -381,7 +382,9 @@ class StreamProcessor:
             lane = 2 * self.table_half + index
             self.table[table_bin(self.table_word, lane)] = (tdata >> (16 * index)) & 0xFFFF
 
+        # The second beat completes the word
         if self.table_half:
+            self.table_loaded = True
             self.table_word = (self.table_word + 1) % TABLE_WORDS
         self.table_half ^= 1
         self.state = WAIT_HEADER if tlast else TABLE_DATA
@@ -397,9 +400,11 @@ class StreamProcessor:
             return []
 
         # Take the table and enable in force at the block's last sample
+        # A table is in force only once a load since the last reset has
+        # completed a word. The words it did not write keep their old phases.
         block = len(self.samples) // HOP - 1
         thetas = None
-        if self.rotator_enable:
+        if self.rotator_enable and self.table_loaded:
             if None in self.table:
                 raise ValueError(f"block {block} reads a phase that was never loaded")
             thetas = list(self.table)

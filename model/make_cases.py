@@ -19,12 +19,18 @@ KIND_END = 2
 
 
 class Case:
-    def __init__(self, name, verbose):
+    def __init__(self, name, verbose, folder=None):
         self.name = name
+        self.folder = folder
         self.verbose = verbose
         self.events = []
         self.segment_samples = 0
-        self.note(f"{name}:", "")
+        self.resets = 0
+        self.note(f"{self.label}:", "")
+
+    @property
+    def label(self):
+        return self.name if self.folder is None else f"{self.folder}/{self.name}"
 
     def note(self, text, indent="  "):
         if self.verbose:
@@ -44,10 +50,11 @@ class Case:
         if text is not None:
             self.note(f"samples {first} to {self.segment_samples - 1}: {text}")
 
-    def reset(self):
+    def reset(self, placement=None):
         self.events.append(("reset",))
         self.segment_samples = 0
-        self.note("reset mark")
+        self.resets += 1
+        self.note("reset mark" if placement is None else f"reset mark, placed {placement}")
 
 
 # Stimulus
@@ -126,6 +133,14 @@ def register(address, value, tlast=1):
 
 def enable_rotator(case, text="ROTATOR_ENABLE = 1"):
     case.configure(register(model.ROTATOR_ENABLE, 1), text)
+
+
+def word_packet(phases, word, tlast=1):
+    """Return a table load of one word, its lanes taken from phases."""
+    lanes = [phases[model.table_bin(word, lane)] for lane in range(4)]
+    return [(1, 0, model.header_beat(model.KIND_TABLE, word, 0)),
+            (1, 0, model.data_beat(lanes[0], lanes[1])),
+            (1, tlast, model.data_beat(lanes[2], lanes[3]))]
 
 
 def data_beats(generator, count, tlast=1):
@@ -289,7 +304,8 @@ def reset(verbose=True):
     case.reset()
 
     enable_rotator(case, "segment 2: ROTATOR_ENABLE = 1 without a table load")
-    case.samples(random_samples(generator, model.HOP + model.HOP // 2), "1.5 blocks, the old table")
+    case.samples(random_samples(generator, model.HOP + model.HOP // 2),
+                 "1.5 blocks, rotated by 0 because no load followed the reset")
     case.configure([(1, 0, (0x3 << 44))], "bad marker without tlast, left open")
     case.reset()
 
@@ -303,15 +319,19 @@ def reset(verbose=True):
 def sweep(verbose=True):
     generator = random.Random(0x5EED05)
     case = Case("sweep", verbose)
-    case.configure(model.table_packet(random_phases(generator)), "stream 0: full table load")
+    phases = random_phases(generator)
+    case.configure(model.table_packet(phases), "stream 0: full table load")
     enable_rotator(case)
     case.configure(register(model.DECHIRP_OFFSET, 0x5A5A), "DECHIRP_OFFSET = 0x5a5a")
     case.samples(random_samples(generator, model.HOP), "1 block")
     case.reset()
 
-    enable_rotator(case, "stream 1: ROTATOR_ENABLE = 1 without a table load")
+    # Reload one word only, so that the sweep's offsets into stream 1 move
+    # by no more than the packet's three beats
+    enable_rotator(case, "stream 1: ROTATOR_ENABLE = 1")
+    case.configure(word_packet(phases, 0), "word 0 reloaded with the phases the table holds")
     case.samples(random_samples(generator, 2 * model.HOP),
-                 "2 blocks, the table kept, cut by each reset of the sweep")
+                 "2 blocks, rotated by the kept table, cut by each reset of the sweep")
     return case
 
 
@@ -331,9 +351,185 @@ def power_up(verbose=True):
     return case
 
 
+# Table state streams, run together by the reset run
+
+def enable_before_load(case, generator, text, enable_at, load_at, blocks):
+    """Enable the rotator before any load, then load the whole table while a block waits for pass 2."""
+    if enable_at:
+        case.samples(random_samples(generator, enable_at), f"{text}: samples before any configuration")
+        enable_rotator(case, "ROTATOR_ENABLE = 1 before any load")
+    else:
+        enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1 before any load")
+    case.samples(random_samples(generator, load_at - enable_at), "up to the load, block 0 rotated by 0")
+    phases = random_phases(generator)
+    case.configure(model.table_packet(phases), "full table load, held until block 0 has finished pass 2")
+    case.samples(random_samples(generator, blocks * model.HOP - load_at), f"to the end of block {blocks - 1}, rotated")
+    return phases
+
+
+def one_word_after_reset(case, generator, text, phases, word, lanes):
+    """Enable the rotator with the table kept from before the reset, then load one word."""
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1 without a table load")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated by 0 although the table is kept")
+    for lane in lanes:
+        phases[model.table_bin(word, lane)] = generator.randrange(model.TURN)
+    case.configure(word_packet(phases, word),
+                   f"one word at 0x{word:02x}, lanes {' and '.join(str(lane) for lane in lanes)} new")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated by the kept table and the new word")
+
+
+def fresh_table(case, generator, text):
+    # Leave the table state set for the reset after the last beat, so that the
+    # next stream, which loads no whole word, shows that the reset cleared it
+    case.configure(model.table_packet(random_phases(generator)), f"{text}: full table load as the first packet")
+    enable_rotator(case)
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated")
+
+
+def held_header_cut(case, generator, text):
+    # The beat behind the held header rewrites what the table holds, because
+    # the model cannot tell that the reset discards it
+    phases = random_phases(generator)
+    case.configure(model.table_packet(phases, 0x80), f"{text}: full table load from word 0x80 as the first packet")
+    enable_rotator(case)
+    case.samples(random_samples(generator, model.HOP), "1 block")
+    lanes = [phases[model.table_bin(0x10, lane)] for lane in range(2)]
+    beats = [(1, 0, model.header_beat(model.KIND_TABLE, 0x10, 0)), (1, 0, model.data_beat(*lanes))]
+    case.configure(beats, "table header at word 0x10 and one data beat, held, cut by the reset")
+
+
+def enable_then_reload(case, generator, text):
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated by 0")
+    case.configure(model.table_packet(random_phases(generator), 0xE0), "full table load from word 0xe0, held")
+    case.samples(random_samples(generator, 2 * model.HOP), "2 blocks, rotated")
+
+
+def reload_after_reset(case, generator, text):
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1")
+    case.configure(model.table_packet(random_phases(generator), 0x33), "full table load from word 0x33")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated")
+
+
+def open_load_cut(case, generator, text):
+    # The reset can leave the last words of this load unwritten while the
+    # model writes them, so the next rotated block must follow a whole load
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1")
+    case.samples(random_samples(generator, model.HOP), "1 block")
+    beats = [(1, 0, model.header_beat(model.KIND_TABLE, 0x00, 0))] + data_beats(generator, 100, 0)
+    case.configure(beats, "table load from word 0, held, cut by the reset after 100 data beats")
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("s" if number != 1 else "")
+
+
+def table_header(word, tlast=0):
+    return [(1, tlast, model.header_beat(model.KIND_TABLE, word, 0))]
+
+
+def cut_by_sample(case, generator, text, word, beats, blocks):
+    rotation = "rotated" if beats >= 2 else "rotated by 0"
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1")
+    case.configure(table_header(word) + data_beats(generator, beats, 0),
+                   f"load of word 0x{word:02x} without tlast, {counted(beats, 'data beat')}")
+    case.samples(random_samples(generator, blocks * model.HOP),
+                 f"{counted(blocks, 'block')}, the first sample right behind the last data beat, {rotation}")
+
+
+def cut_by_header(case, generator, text, word, beats, blocks):
+    rotation = "rotated" if beats >= 2 else "rotated by 0"
+    case.configure(table_header(word) + data_beats(generator, beats, 0),
+                   f"{text}: load of word 0x{word:02x} as the first packet, {counted(beats, 'data beat')}")
+    enable_rotator(case, "ROTATOR_ENABLE = 1, cutting the load")
+    case.samples(random_samples(generator, blocks * model.HOP), f"{counted(blocks, 'block')}, {rotation}")
+
+
+def short_load(case, generator, text, beats, blocks):
+    if beats:
+        case.configure(table_header(0x50) + data_beats(generator, beats),
+                       f"{text}: load of word 0x50 as the first packet, {beats} data beat with tlast")
+    else:
+        case.configure(table_header(0x40, 1), f"{text}: table header with tlast as the first packet")
+    enable_rotator(case)
+    case.samples(random_samples(generator, blocks * model.HOP), f"{counted(blocks, 'block')}, rotated by 0")
+
+
+def held_word_load(case, generator, text):
+    enable_rotator(case, f"{text}: ROTATOR_ENABLE = 1")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated by 0")
+    case.configure(table_header(0x60) + data_beats(generator, 2), "load of word 0x60 with tlast, held")
+    case.samples(random_samples(generator, model.HOP), "1 block, rotated")
+
+
+def table_state(verbose=True):
+    generator = random.Random(0x5EED11)
+    case = Case("reset", verbose, "table_state")
+
+    # The reset run places its resets during the output, after the drain and
+    # after the last beat in turn. A reset during the output checks only half
+    # of the stream's last block and one after the last beat checks none of
+    # it, so those streams carry an extra block or need none of their output.
+    placements = ("during the output", "after the drain", "after the last beat")
+
+    def reset(placement):
+        expected = placements[case.resets % len(placements)]
+        if placement != expected:
+            raise ValueError(f"stream {case.resets} is reset {expected}, not {placement}")
+        if placement == "during the output" and case.segment_samples < 2 * model.HOP:
+            raise ValueError(f"stream {case.resets} is cut during the output with fewer than 2 blocks")
+        case.reset(placement)
+
+    # Power-up and reset without a reload
+    phases = enable_before_load(case, generator, "stream 0, from a random start", 200, model.HOP, 3)
+    reset("during the output")
+    one_word_after_reset(case, generator, "stream 1", phases, 0xC7, (1,))
+    reset("after the drain")
+
+    # Resets across loads
+    held_header_cut(case, generator, "stream 2")
+    reset("after the last beat")
+    enable_then_reload(case, generator, "stream 3")
+    reset("during the output")
+    reload_after_reset(case, generator, "stream 4")
+    reset("after the drain")
+    open_load_cut(case, generator, "stream 5")
+    reset("after the last beat")
+
+    # Rotator enabled before a whole load
+    phases = enable_before_load(case, generator, "stream 6", 0, model.HOP + 300, 3)
+    reset("during the output")
+    one_word_after_reset(case, generator, "stream 7", phases, 0x21, (0, 3))
+    reset("after the drain")
+
+    # Loads cut short
+    fresh_table(case, generator, "stream 8")
+    reset("after the last beat")
+    cut_by_sample(case, generator, "stream 9", 0x11, 1, 2)
+    reset("during the output")
+    cut_by_sample(case, generator, "stream 10", 0x5A, 2, 1)
+    reset("after the drain")
+    fresh_table(case, generator, "stream 11")
+    reset("after the last beat")
+    cut_by_header(case, generator, "stream 12", 0x30, 1, 2)
+    reset("during the output")
+    cut_by_header(case, generator, "stream 13", 0xFF, 3, 1)
+    reset("after the drain")
+
+    # Loads that write no whole word
+    fresh_table(case, generator, "stream 14")
+    reset("after the last beat")
+    short_load(case, generator, "stream 15", 0, 2)
+    reset("during the output")
+    short_load(case, generator, "stream 16", 1, 1)
+    reset("after the drain")
+    held_word_load(case, generator, "stream 17")
+    return case
+
+
 # Vector files
 
-CASES = (workload, tone, table, config, reset, sweep, power_up)
+CASES = (workload, tone, table, config, reset, sweep, power_up, table_state)
 
 
 def case_files(case):
@@ -358,19 +554,21 @@ def case_files(case):
             output_lines.append((tlast << 32) | tdata)
     output_lines.append(KIND_END << 36)
 
-    header = f"// Generated by model/make_cases.py (case {case.name}), do not edit\n"
+    header = f"// Generated by model/make_cases.py (case {case.label}), do not edit\n"
     input_text = header + "".join(f"{value:014x}\n" for value in input_lines)
     output_text = header + "".join(f"{value:010x}\n" for value in output_lines)
     return input_text, output_text, outputs
 
 
-def case_paths(name):
-    return (os.path.join(CASES_DIR, f"{name}.in.hex"), os.path.join(CASES_DIR, f"{name}.out.hex"))
+def case_paths(name, folder=None):
+    directory = CASES_DIR if folder is None else os.path.join(CASES_DIR, folder)
+    return (os.path.join(directory, f"{name}.in.hex"), os.path.join(directory, f"{name}.out.hex"))
 
 
 def write_case(case):
     input_text, output_text, outputs = case_files(case)
-    input_path, output_path = case_paths(case.name)
+    input_path, output_path = case_paths(case.name, case.folder)
+    os.makedirs(os.path.dirname(input_path), exist_ok=True)
     with open(input_path, "w") as handle:
         handle.write(input_text)
     with open(output_path, "w") as handle:

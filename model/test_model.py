@@ -440,11 +440,15 @@ class ParserTest(unittest.TestCase):
 
     def test_unloaded_table_is_an_error(self):
         beats = sample_tuples([(0, 0)] * model.HOP)
-        with self.assertRaises(ValueError):
-            model.run_stream(stream_events(model.register_packet(model.ROTATOR_ENABLE, 1) + beats))
+        word = [(1, 0, model.header_beat(model.KIND_TABLE, 0, 0)), (1, 0, model.data_beat(1, 2)),
+                (1, 1, model.data_beat(3, 4))]
+        with self.assertRaises(ValueError) as caught:
+            model.run_stream(stream_events(model.register_packet(model.ROTATOR_ENABLE, 1) + word + beats))
+        self.assertIn("never loaded", str(caught.exception))
         outputs = model.run_stream(stream_events(beats))
         self.assertEqual(len(outputs), model.HOP)
-        report("stream: a block that reads a never-loaded phase is refused")
+        report("stream: a block rotated after a one-word load from power-up reads never-loaded phases "
+               "and is refused")
 
     def test_rotator_off_after_reset(self):
         generator = random.Random(35)
@@ -469,12 +473,100 @@ class ParserTest(unittest.TestCase):
         report("ROTATOR_ENABLE: 0 after reset, so blocks without a register write rotate by 0")
 
 
+class TableStateTest(unittest.TestCase):
+    def setUp(self):
+        generator = random.Random(51)
+        self.values = random_samples(generator, 4 * model.HOP)
+        self.table = [generator.randrange(model.TURN) for _ in range(model.BLOCK_SIZE)]
+        self.processor = model.StreamProcessor()
+        self.enable = model.register_packet(model.ROTATOR_ENABLE, 1)
+
+    def play(self, *parts):
+        events = []
+        for part in parts:
+            events += [("reset",)] if part == "reset" else stream_events(part)
+        return model.run_stream(events, self.processor)
+
+    def block(self, index):
+        return sample_tuples(self.values[index * model.HOP:(index + 1) * model.HOP])
+
+    def loaded_then_reset(self):
+        self.play(model.table_packet(self.table), "reset")
+        self.assertFalse(self.processor.table_loaded)
+
+    def with_word(self, word, lanes, values):
+        table = list(self.table)
+        for lane, value in zip(lanes, values):
+            table[model.table_bin(word, lane)] = value
+        return table
+
+    def test_enable_before_load(self):
+        self.play(self.enable, self.block(0), model.table_packet(self.table), self.block(1))
+        self.assertEqual(self.processor.blocks, [None, self.table])
+        report("table state: ROTATOR_ENABLE = 1 before any load rotates by 0 until the load")
+
+    def test_reset_without_load(self):
+        self.play(model.table_packet(self.table), self.enable, self.block(0), "reset",
+                  self.enable, self.block(1))
+        self.assertEqual(self.processor.blocks, [None])
+        self.assertEqual(self.processor.table, self.table)
+        report("table state: after a reset the kept table is not used until a load completes a word")
+
+    def test_one_beat_load(self):
+        self.loaded_then_reset()
+        beats = [(1, 0, model.header_beat(model.KIND_TABLE, 7, 0)), (1, 1, model.data_beat(11, 12))]
+        self.play(beats, self.enable, self.block(0))
+        self.assertEqual(self.processor.blocks, [None])
+        self.assertEqual(self.processor.table, self.with_word(7, (0, 1), (11, 12)))
+        report("table state: a one-beat load writes lanes 0 and 1 and leaves the state clear")
+
+    def test_load_cut_after_first_word(self):
+        header = (1, 0, model.header_beat(model.KIND_TABLE, 255, 0))
+        beats = [model.data_beat(21, 22), model.data_beat(23, 24), model.data_beat(25, 26)]
+        expected = self.with_word(255, range(4), (21, 22, 23, 24))
+        expected[model.table_bin(0, 0)] = 25
+        expected[model.table_bin(0, 1)] = 26
+
+        # cut by a sample, which also discards the configuration beats behind it
+        self.loaded_then_reset()
+        self.play(self.enable, [header] + [(1, 0, beat) for beat in beats], self.block(0))
+        self.assertEqual(self.processor.blocks, [expected])
+
+        # cut by a header
+        self.loaded_then_reset()
+        self.play([header] + [(1, 0, beat) for beat in beats], self.enable, self.block(1))
+        self.assertEqual(self.processor.blocks, [expected])
+
+        # cut after one beat, by a sample and by a header
+        cut_load = [header, (1, 0, model.data_beat(31, 32))]
+        self.loaded_then_reset()
+        self.play(self.enable, cut_load, self.block(2))
+        self.assertEqual(self.processor.blocks, [None], "cut by a sample after one beat")
+        self.loaded_then_reset()
+        self.play(cut_load, self.enable, self.block(3))
+        self.assertEqual(self.processor.blocks, [None], "cut by a header after one beat")
+        report("table state: a load cut after a complete word sets it, one cut after its first beat does not")
+
+    def test_table_header_with_tlast(self):
+        self.loaded_then_reset()
+        self.play([(1, 1, model.header_beat(model.KIND_TABLE, 3, 0))], self.enable, self.block(0))
+        self.assertEqual(self.processor.blocks, [None])
+        self.assertEqual(self.processor.table, self.table)
+        report("table state: a table header with tlast writes nothing and leaves the state clear")
+
+    def test_reload_after_reset(self):
+        self.play(model.table_packet(self.table), self.enable, self.block(0), "reset",
+                  self.enable, self.block(1), model.table_packet(self.table, 0x40), self.block(2))
+        self.assertEqual(self.processor.blocks, [None, self.table])
+        report("table state: a reload after reset rotates the blocks whose last sample follows it")
+
+
 class CaseFileTest(unittest.TestCase):
     def test_case_files_current(self):
         for build in make_cases.CASES:
             case = build(verbose=False)
             input_text, output_text, _ = make_cases.case_files(case)
-            for path, expected in zip(make_cases.case_paths(case.name), (input_text, output_text)):
+            for path, expected in zip(make_cases.case_paths(case.name, case.folder), (input_text, output_text)):
                 self.assertTrue(os.path.exists(path), f"{path} is missing")
                 with open(path) as handle:
                     lines = handle.read().splitlines()
@@ -483,7 +575,7 @@ class CaseFileTest(unittest.TestCase):
                                  in enumerate(zip(lines, expected_lines), 1) if line != wanted), None)
                 self.assertIsNone(mismatch, f"{path} differs from the model at line {mismatch}")
                 self.assertEqual(len(lines), len(expected_lines), f"{path} has the wrong length")
-            report(f"case {case.name}: vector files match the model")
+            report(f"case {case.label}: vector files match the model")
 
 
 if __name__ == "__main__":

@@ -20,6 +20,7 @@ runs=(
   "+test=reset_sweep"
   "+test=reset_phase"
   "+test=power_up +verilator+rand+reset+2"
+  "+test=reset +verilator+rand+reset+2 +cases=tests/cases/table_state"
 )
 
 # Take the build command from the environment

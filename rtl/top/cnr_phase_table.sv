@@ -17,7 +17,8 @@ module cnr_phase_table #(
   output logic                 ram_write,
   output logic [7:0]           ram_address,
   output logic [63:0]          ram_data,
-  output logic [3:0]           ram_mask
+  output logic [3:0]           ram_mask,
+  output logic                 table_loaded
 );
 
   localparam int ENGINE_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
@@ -195,6 +196,17 @@ module cnr_phase_table #(
   always_ff @(posedge data_clk) begin
     ram_data <= {queue_data[queue_head], queue_data[queue_head]};
     ram_mask <= queue_upper[queue_head] ? 4'b1100 : 4'b0011;
+  end
+
+  // Note the first table word completed since reset
+  // The write of lanes 2 and 3 completes a word. A word that reset cuts off
+  // in the queue never reaches the macro and does not count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_loaded <= 1'b0;
+    end else if (ram_write && ram_mask[3]) begin
+      table_loaded <= 1'b1;
+    end
   end
 
   // Mark each word for its engine as it leaves the read register

@@ -14,6 +14,7 @@ module cnr_scheduler
   output logic [5*ENGINES-1:0]   job_index,
   output logic                   job_rotate,
   input  logic                   rotator_enable,
+  input  logic                   table_loaded,
   input  logic [2:0]             blocks_written,
   input  logic                   block_read,
   input  logic [1:0]             load_lanes,
@@ -61,7 +62,7 @@ module cnr_scheduler
   // Release a pair of jobs in the cycle the engines are ready
   assign job_start  = available & (&job_ready);
   assign job_pass   = pass;
-  assign job_rotate = rotator_enable & (pass == 2'd1);
+  assign job_rotate = rotator_enable & table_loaded & (pass == 2'd1);
   assign index      = step_index(step, ENGINES);
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : indexes

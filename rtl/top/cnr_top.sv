@@ -40,6 +40,7 @@ module cnr_top
   logic                   table_write_upper;
   logic [31:0]            table_write_data;
   logic                   table_write_room;
+  logic                   table_loaded;
 
   logic                   rotated_valid;
   logic [31:0]            rotated_sample;
@@ -192,6 +193,7 @@ module cnr_top
     .job_index        (job_index),
     .job_rotate       (job_rotate),
     .rotator_enable   (rotator_enable),
+    .table_loaded     (table_loaded),
     .blocks_written   (blocks_written),
     .block_read       (block_read),
     .load_lanes       (load_lanes),
@@ -306,7 +308,8 @@ module cnr_top
     .ram_write          (ram_write),
     .ram_address        (ram_address),
     .ram_data           (ram_data),
-    .ram_mask           (ram_mask)
+    .ram_mask           (ram_mask),
+    .table_loaded       (table_loaded)
   );
 
   cnr_phase_ram u_phase_ram (

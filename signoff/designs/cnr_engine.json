@@ -61,7 +61,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=rate",
       "+test=reset_sweep",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=reset +verilator+rand+reset+2 +cases=tests/cases/table_state"
     ],
     "instance": "dut.engines[0].u_engine"
   },
