@@ -41,12 +41,20 @@ MACRO_LIBS_SLOW_cnr_top := $(SRAM_LIBS_SLOW) $(ENGINE_VIEWS)/cnr_engine_slow.lib
 MACRO_LIBS_FAST_cnr_top := $(SRAM_LIBS_FAST) $(ENGINE_VIEWS)/cnr_engine_fast.lib
 MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE_VIEW_FILES)
 
+# Speed grades
+# One layout serves both grades and is built at the faster one. GRADE names
+# the grade that the checks time, and the sign-off configuration of a level
+# at that grade.
+BUILD_GRADE := 150
+GRADE ?= 150
+grade_config = $(1)$(if $(filter 130,$(GRADE)),,_$(GRADE))
+
 # Environment of every stage
 # A build that reuses another level's module and constraints, as the ECO of
 # release 1.4 does with the top's, names that level in TOP_<build>.
 level_top = $(or $(TOP_$(1)),$(1))
 stage_env = LEVEL=$(call level_top,$(1)) BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=constraints/$(call level_top,$(1)).sdc \
-	THREADS=$(THREADS) \
+	CNR_GRADE=$(BUILD_GRADE) THREADS=$(THREADS) \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$(1))" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" \
 	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP_$(1))"
 
@@ -193,6 +201,19 @@ $(ENGINE_VIEWS)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
 	$(call layout,cnr_engine,flow/common/timing_model.tcl,CORNERS=$*,_$*)
 	$(call finish,$<,$@)
 
+# Timing views of the 130 MHz grade, from the same layout and parasitics
+# The layout is built at 150 MHz, whose views the top's flow reads.
+ENGINE_VIEWS_130 := $(BUILD_ROOT)/cnr_engine/views_130
+ENGINE_VIEW_FILES_130 := $(ENGINE_VIEWS_130)/cnr_engine_slow.lib $(ENGINE_VIEWS_130)/cnr_engine_typ.lib \
+	$(ENGINE_VIEWS_130)/cnr_engine_fast.lib
+$(BUILD_ROOT)/%/stamps/views_130.sum: $(BUILD_ROOT)/%/eco.odb $(ENGINE_PARASITICS)/cnr_engine_slow.spef \
+	flow/common/timing_model.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ENGINE_VIEW_FILES_130),$(filter-out $(firstword $(ENGINE_SPEFS)),$(ENGINE_SPEFS)))
+$(ENGINE_VIEWS_130)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views_130.sum
+	$(call unfinish,$<,$@)
+	$(call layout,cnr_engine,flow/common/timing_model.tcl,CORNERS=$* CNR_GRADE=130 VIEWS_DIR=$(ENGINE_VIEWS_130),_130_$*)
+	$(call finish,$<,$@)
+
 # Pictures of the placed and the routed layout
 $(BUILD_ROOT)/%/stamps/place_picture.sum: $(BUILD_ROOT)/%/place.odb flow/common/picture.tcl $$(MACRO_LEFS_$$*) FORCE
 	$(call stamp,$(BUILD_ROOT)/$*/place.png,$(BUILD_ROOT)/$*/place.def)
@@ -222,7 +243,7 @@ cts: $(BUILD_ROOT)/$(LEVEL)/cts.odb
 route: $(BUILD_ROOT)/$(LEVEL)/route.odb
 eco: $(BUILD_ROOT)/$(LEVEL)/eco.odb
 gds: $(BUILD_ROOT)/$(LEVEL)/final.gds
-views: $(ENGINE_VIEW_FILES)
+views: $(ENGINE_VIEW_FILES) $(ENGINE_VIEW_FILES_130)
 picture: $(BUILD_ROOT)/$(LEVEL)/place.png
 route-picture: $(BUILD_ROOT)/$(LEVEL)/eco.png
 
@@ -244,8 +265,9 @@ equiv: $(BUILD_ROOT)/$(LEVEL)/$(call last_stage,$(LEVEL)).odb
 # The reset passes one register in the engine and three at the top, so it
 # is held for its minimum length of one clock and as many clocks more,
 # which puts every register that has a reset at its reset value (Baryte-CNR
-# interface, Reset).
-RELEASE_REF ?= 05a9187
+# interface, Reset). The default release is 1.4, whose RTL commit b04db78
+# took into the sources.
+RELEASE_REF ?= b04db78
 EQUIV_SOURCE ?= .
 RELEASE_BUDGET ?= 1800
 RELEASE_DIR := $(BUILD_ROOT)/release_equiv
@@ -320,9 +342,9 @@ ci-flow:
 # until it routes, and fails where that database cannot answer.
 latest_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage))))
 latest = $(BUILD_ROOT)/$(1)/$(call latest_stage,$(1))
-CHECKS_DIR := $(BUILD_ROOT)/checks
+CHECKS_DIR := $(BUILD_ROOT)/checks/$(GRADE)
 PYTHON_EXE ?= python3
-# The top that the checks read, cnr_top_eco for release 1.4
+# The top that the checks read, the ECO's after a metal-only change
 CHECKED_TOP ?= cnr_top
 CHECKS := check-regfile-gates check-regfile-loop check-clock-tree check-top-metal check-flat-timing
 
@@ -341,8 +363,8 @@ check-top-metal:
 	exit $$status
 
 # Flat timing from the layouts and parasitics of the sign-off runs
-FLAT_TOP_RUN ?= $(BUILD_ROOT)/signoff/cnr_top
-FLAT_ENGINE_RUN ?= $(BUILD_ROOT)/signoff/cnr_engine
+FLAT_TOP_RUN ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_top)
+FLAT_ENGINE_RUN ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_engine)
 flat_runs = --top-run $(FLAT_TOP_RUN) --block cnr_engine=$(FLAT_ENGINE_RUN) --work $(CHECKS_DIR)
 
 check-flat-timing:
@@ -350,15 +372,15 @@ check-flat-timing:
 
 # Hierarchical against flat timing of the crossings into and out of the
 # engines, from the same sign-off runs and the engine's views
-HIER_VIEWS ?= $(ENGINE_VIEWS)
+HIER_VIEWS ?= $(if $(filter 130,$(GRADE)),$(ENGINE_VIEWS_130),$(ENGINE_VIEWS))
 HIER_TIMING_OUT ?= $(CHECKS_DIR)/hier_timing
 hier_runs = --top-run $(FLAT_TOP_RUN) --block cnr_engine=$(FLAT_ENGINE_RUN) --views $(HIER_VIEWS) --out $(HIER_TIMING_OUT)
 
 .PHONY: compare-hier-timing compare-hier-timing-self-test
-compare-hier-timing:
+compare-hier-timing: $(HIER_VIEWS)/cnr_engine_slow.lib $(HIER_VIEWS)/cnr_engine_fast.lib
 	$(call hier_timing,$(hier_runs))
 
-compare-hier-timing-self-test:
+compare-hier-timing-self-test: $(HIER_VIEWS)/cnr_engine_slow.lib $(HIER_VIEWS)/cnr_engine_fast.lib
 	$(call hier_timing,--self-test $(hier_runs))
 
 # Power by unit and register group, from the sign-off runs' power and
@@ -366,9 +388,9 @@ compare-hier-timing-self-test:
 CELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LIBS_TYP := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
 POWER_DIR ?= $(CHECKS_DIR)/power
-power_run = $(BUILD_ROOT)/signoff/$(1)
+power_run = $(BUILD_ROOT)/signoff/$(call grade_config,$(1))
 power_libs_cnr_engine := $(CELL_LIB_TYP)
-power_libs_cnr_top = $(CELL_LIB_TYP) $(SRAM_LIBS_TYP) $(ENGINE_VIEWS)/cnr_engine_typ.lib
+power_libs_cnr_top = $(CELL_LIB_TYP) $(SRAM_LIBS_TYP) $(HIER_VIEWS)/cnr_engine_typ.lib
 
 .PHONY: power-breakdown
 power-breakdown:
@@ -461,39 +483,34 @@ generator-search:
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of both levels of release 1.3 from RTL to GDS and of the ECO of
-# release 1.4, then the project's own checks on the ECO's layout and the
-# hand-off views of release 1.4 (SIGNOFF_FLAGS=--record records the figures)
+# Sign-off of both levels at both grades from RTL to GDS, then the project's
+# own checks at both grades and the hand-off views (SIGNOFF_FLAGS=--record
+# records the figures)
 # Each step runs even when one before it fails, and the target fails if any
-# step does. Only SIGNOFF PASS at every level and passing checks sign off.
-# ECO_BUILD comes from flow/eco.mk, which is included further down.
-ECO_CHECKS = CHECKED_TOP=$(ECO_BUILD) FLAT_TOP_RUN=$(BUILD_ROOT)/signoff/cnr_top-eco
-
+# step does. Only SIGNOFF PASS in every configuration and passing checks
+# sign off.
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine gds views equiv || status=1; \
 	signoff run signoff/cnr_engine.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cnr_engine_150.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top gds equiv || status=1; \
 	signoff run signoff/cnr_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) gds equiv || status=1; \
-	signoff run signoff/cnr_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cnr_top_150.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-model || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory table-reset || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_engine scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cnr_top scan-sim || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BUILD) scan-sim || status=1; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory compare-hier-timing $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory power-measures || status=1; \
-	python3 scripts/flow_gate.py --levels cnr_engine cnr_top $(ECO_BUILD) || status=1; \
+	for grade in 130 150; do \
+		$(MAKE) --no-print-directory checks GRADE=$$grade || status=1; \
+		$(MAKE) --no-print-directory compare-hier-timing GRADE=$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory power-measures GRADE=130 || status=1; \
+	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
-	python3 scripts/check_floorplan.py $(BUILD_ROOT)/$(ECO_BUILD)/eco.def || status=1; \
-	$(MAKE) --no-print-directory xor-base-layers XOR_PICTURE=1 || status=1; \
 	$(MAKE) --no-print-directory check-views-self-test || status=1; \
 	exit $$status
 

@@ -1,5 +1,24 @@
 # FFT engine constraints
 
+# Speed grade
+# One layout serves both grades. It is built at 150 MHz, and sign-off and the
+# checks name the grade that they time in CNR_GRADE.
+set grade 150
+if {[info exists ::env(CNR_GRADE)]} {
+    set grade $::env(CNR_GRADE)
+}
+switch -- $grade {
+    130 {
+        set functional_period 7.69
+    }
+    150 {
+        set functional_period 6.666
+    }
+    default {
+        error "cnr_engine.sdc: unknown grade $grade"
+    }
+}
+
 # Mode
 # Sign-off reads this file once per mode with SIGNOFF_MODE set. The layout flow
 # sets no mode and gets the functional clock with scan_en left free, so that
@@ -12,7 +31,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 switch -- $mode {
     func -
     layout {
-        set period 7.69
+        set period $functional_period
     }
     shift {
         set period 40.0
@@ -49,11 +68,11 @@ set_load 0.02 $data_outputs
 
 # Port budgets
 # Every functional port is registered inside the engine, and the top's side of
-# each crossing gets 45% of the period: 3.46 ns at 7.69 ns and 18.0 ns at 40 ns.
-# The engine keeps the other 55% (4.23 ns at 7.69 ns) for its clock-to-output
-# or input setup and the wire to its pin. Budgets count from the mean clock
-# arrival at the engine's registers, and once the tree is built from a
-# functional register near it, as at the top.
+# each crossing gets 45% of the period: 3.0 ns at 150 MHz, 3.46 ns at 130 MHz
+# and 18.0 ns at 40 ns. The engine keeps the other 55% (3.67 ns at 150 MHz)
+# for its clock-to-output or input setup and the wire to its pin. Budgets
+# count from the mean clock arrival at the engine's registers, and once the
+# tree is built from a functional register near it, as at the top.
 source /opt/signoff/sdc.tcl
 set top_share [expr {0.45 * $period}]
 set at_registers [at_mean_arrival clk]

@@ -1,5 +1,24 @@
 # Resampler top level constraints
 
+# Speed grade
+# One layout serves both grades. It is built at 150 MHz, and sign-off and the
+# checks name the grade that they time in CNR_GRADE.
+set grade 150
+if {[info exists ::env(CNR_GRADE)]} {
+    set grade $::env(CNR_GRADE)
+}
+switch -- $grade {
+    130 {
+        set functional_period 7.69
+    }
+    150 {
+        set functional_period 6.666
+    }
+    default {
+        error "cnr_top.sdc: unknown grade $grade"
+    }
+}
+
 # Mode
 # Sign-off reads this file once per mode with SIGNOFF_MODE set. The layout flow
 # sets no mode and gets the functional clock with scan_en left free, so that
@@ -12,7 +31,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 switch -- $mode {
     func -
     layout {
-        set period 7.69
+        set period $functional_period
     }
     shift {
         set period 40.0
@@ -92,7 +111,8 @@ set_output_delay {*}$at_registers -min 0.0 $test_outputs
 # The layout flow times the functional clock with scan_en free, so that
 # repair sees the shift paths. scan_en only moves in test, where the clock
 # is 40 ns and shift mode times it, so here its setup gets five cycles
-# (38.45 ns, under the shift period) and its hold stays at the same edge.
+# (33.3 ns at 150 MHz and 38.45 ns at 130 MHz, both under the shift
+# period) and its hold stays at the same edge.
 # The scan data ports keep the functional budget, which functional mode
 # times too. Neither sign-off mode reads these lines.
 if {$mode eq "layout"} {

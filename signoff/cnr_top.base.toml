@@ -1,24 +1,15 @@
-include = "signoff/cnr_top.limits.toml"
+# Top level settings shared by both speed grades
 
-[[mode]]
-name = "func"
-sdc = ["constraints/cnr_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cnr_top.sdc"]
+[files]
+synth = "build/cnr_top/synth.v"
+def = "build/cnr_top/eco.def"
+gds = "build/cnr_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "cnr_engine"
-lef = "build/cnr_engine/views/cnr_engine.lef"
-gds = "build/cnr_engine/final.gds"
-lib = { slow = "build/cnr_engine/views/cnr_engine_slow.lib", typical = "build/cnr_engine/views/cnr_engine_typ.lib", fast = "build/cnr_engine/views/cnr_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -61,13 +52,3 @@ input_ns = [0.0, 3.85]
 output_ns = [0.0, 3.85]
 driver = "sg13g2_buf_2"
 load_ff = 30
-
-# Power on the workload, 10% under release 1.2's 120.1 mW
-[[goal]]
-figure = "power_mw"
-max = 108.0
-
-# Energy of one 768-sample block at the workload's block interval
-[[goal]]
-figure = "energy_per_block_nj"
-value = "power_mw * bench_block_cycles * 0.00769"
