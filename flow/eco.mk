@@ -1,15 +1,18 @@
-# Release 1.4, a metal-only ECO on the routed top of release 1.3
+# Metal-only ECO on the routed top
 
-# The checkout keeps the RTL, testbench and cases of release 1.3, which build
-# the 1.3 layout of both levels unchanged. Release 1.4 is the patch in eco/,
-# applied to a copy of those files. The copy's top is synthesized for the
-# proofs, and the routed top of release 1.3 takes the change on its spare
-# cells, as eco/rotator_table_wait.tcl names it. The engine is not touched.
+# A later change that must keep the layers below Metal1 is laid onto the
+# routed top by the ECO stage's metal-only mode. The change is a patch of the
+# RTL, testbench, model and cases, applied to a copy of the sources, and a
+# change file that names its spare cells and nets (Baryte-CNR specification,
+# Metal-only changes). Name both on make's command line:
+#   make LEVEL=cnr_top_eco ECO_PATCH=eco/NAME.patch ECO_CHANGE=eco/NAME.tcl eco gds equiv
+# The copy's top is synthesized for the proofs, and the routed top takes the
+# change on its spare cells. The engine is not touched.
 ECO_BUILD := cnr_top_eco
 ECO := $(BUILD_ROOT)/$(ECO_BUILD)
 ECO_SOURCE := $(ECO)/source
-ECO_PATCH := eco/rotator_table_wait.patch
-ECO_CHANGE := eco/rotator_table_wait.tcl
+ECO_PATCH ?=
+ECO_CHANGE ?=
 ECO_START := $(BUILD_ROOT)/cnr_top/eco.odb
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/*/*.* tests/*/*/*.* model/*.py)) design.json \
 	signoff/designs/cnr_engine.json scripts/run_bench.sh
@@ -28,6 +31,7 @@ MACRO_GDS_$(ECO_BUILD) := $(MACRO_GDS_cnr_top)
 
 # Patched copy, and its design file with paths from the checkout's root
 $(ECO)/stamps/source.sum: $(ECO_COPIED) $(ECO_PATCH) scripts/eco_design.py FORCE
+	@test -n "$(ECO_PATCH)" -a -n "$(ECO_CHANGE)" || { echo "eco: name the change in ECO_PATCH and ECO_CHANGE"; exit 1; }
 	$(call stamp,$(ECO)/design.json)
 $(ECO)/design.json: $(ECO)/stamps/source.sum
 	$(call unfinish,$<,$@)
@@ -48,10 +52,11 @@ $(ECO)/synth.v: $(ECO)/stamps/synth.sum
 	$(call synthesize,$(ECO_BUILD))
 	$(call finish,$<,$@)
 
-# The metal-only ECO stage on the routed top of release 1.3
+# The metal-only ECO stage on the routed top
 ECO_OUTPUTS := $(ECO)/eco.odb $(ECO)/eco.def $(ECO)/eco.spef
 $(ECO)/stamps/eco.sum: $(ECO_START) $(ECO_CHANGE) flow/common/functional_eco.tcl flow/common/metal_eco.tcl \
 	$(LATE_SCRIPTS) $(COMMON_FLOW) flow/cnr_top/settings.tcl constraints/cnr_top.sdc $(MACRO_FILES_cnr_top) FORCE
+	@test -n "$(ECO_CHANGE)" || { echo "eco: name the change file in ECO_CHANGE"; exit 1; }
 	$(call stamp,$(ECO_OUTPUTS))
 $(ECO)/eco.odb: $(ECO)/stamps/eco.sum
 	$(call unfinish,$<,$(ECO_OUTPUTS))
@@ -73,8 +78,8 @@ eco-xcheck: $(ECO)/design.json
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RTL_$(ECO_BUILD))" \
 		XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/cnr_xcheck_tb.sv XCHECK_DIR=$(ECO)/xcheck
 
-# Mask-level check of the change: the layers below Metal1 of release 1.3 and
-# release 1.4 are equal, and the same XOR finds a cell moved by one site
+# Mask-level check of the change: the layers below Metal1 of the routed top
+# and of its ECO are equal, and the same XOR finds a cell moved by one site
 # XOR_PICTURE=1 also draws the shapes that differ into build/cnr_top_eco/xor.png.
 .PHONY: xor-base-layers
 xor-base-layers: $(BUILD_ROOT)/cnr_top/final.gds $(ECO)/final.gds
