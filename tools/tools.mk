@@ -148,6 +148,30 @@ xcheck:
 	2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
+# Resets that meet a table load in flight
+# table-reset-mutant runs the test on a copy of the RTL whose table write
+# queue keeps a write that arrives in the first cycle of a reset, and passes
+# only when the test fails there.
+TABLE_RESET_DIR ?= $(BUILD_ROOT)/table_reset
+TABLE_RESET_MUTANT := $(TABLE_RESET_DIR)/mutant
+table_reset_sim = poppy sim -nospecify --timescale 1ns/1ps --top cnr_table_reset_tb --seed 1 --build-threads 4 \
+	$(1) $(SIM_MODELS) tests/table_reset/cnr_table_reset_tb.sv 2>&1 | tee $(2)
+
+.PHONY: table-reset table-reset-mutant
+table-reset:
+	@mkdir -p $(TABLE_RESET_DIR)
+	$(call table_reset_sim,$(RTL_cnr_top),$(TABLE_RESET_DIR)/table_reset.log)
+	@grep -q '^TABLE RESET PASS' $(TABLE_RESET_DIR)/table_reset.log
+
+table-reset-mutant:
+	@rm -rf $(TABLE_RESET_MUTANT)
+	@mkdir -p $(TABLE_RESET_MUTANT)
+	cp -r rtl $(TABLE_RESET_MUTANT)/
+	sed -i 's/queue_count <= 2.d0;/queue_count <= table_write_valid;/' $(TABLE_RESET_MUTANT)/rtl/top/cnr_phase_table.sv
+	@grep -q 'queue_count <= table_write_valid;' $(TABLE_RESET_MUTANT)/rtl/top/cnr_phase_table.sv
+	-$(call table_reset_sim,$(addprefix $(TABLE_RESET_MUTANT)/,$(RTL_cnr_top)),$(TABLE_RESET_MUTANT)/table_reset.log)
+	@grep -q '^TABLE RESET FAIL' $(TABLE_RESET_MUTANT)/table_reset.log
+
 # Every phase through the cosine and sine generator
 # $(1) is the folder that holds the generator's sources and $(2) the log.
 define cossin_sweep
@@ -184,7 +208,7 @@ check-netlist-%:
 
 # Clock tree of a level's latest database, both corners in one session
 # $(1) is the level and $(2) extra environment.
-clock_tree_check = $(call stage_env,$(1)) BUILD_DIR=$(CHECKS_DIR)/clock_tree/$(1) CORNERS="slow fast" \
+clock_tree_check = $(call stage_env,$(1)) CNR_GRADE=$(GRADE) BUILD_DIR=$(CHECKS_DIR)/clock_tree/$(1) CORNERS="slow fast" \
 	SIGNOFF_MODE=func CHECK_DB=$(call latest,$(1)).odb CHECK_SPEF=$(wildcard $(call latest,$(1)).spef) \
 	CHECK_OUT=$(CHECKS_DIR)/clock_tree/$(1) $(2) laypnr -no_splash -threads $(THREADS) -exit scripts/check_clock_tree.tcl
 
@@ -200,17 +224,30 @@ check-clock-tree-self-test:
 	$(call clock_tree_check,cnr_engine,CHECK_SELF_TEST=1 CHECK_OUT=$(CHECKS_DIR)/self_test/clock_tree/cnr_engine) \
 	2>&1 | tee $(CHECKS_DIR)/self_test/clock_tree/cnr_engine.log
 
+# Worst paths of each path class of a level's routed database
+# PATH_CLASSES_SPEF= times a placed database on placement wires.
+PATH_CLASSES_DB ?= $(BUILD_ROOT)/$(LEVEL)/eco.odb
+PATH_CLASSES_SPEF ?= $(PATH_CLASSES_DB:.odb=.spef)
+PATH_CLASSES_DIR ?= $(CHECKS_DIR)/path_classes/$(LEVEL)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	$(call stage_env,$(LEVEL)) CNR_GRADE=$(GRADE) SIGNOFF_MODE=func BUILD_DIR=$(PATH_CLASSES_DIR) \
+	CHECK_DB=$(PATH_CLASSES_DB) CHECK_SPEF=$(PATH_CLASSES_SPEF) \
+	laypnr -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl 2>&1 | tee $(PATH_CLASSES_DIR)/path_classes.log
+
 # Flat timing of the top with its engines
 # $(1) is the checker's arguments. The checker starts one timer session a
 # mode and corner with this command line. LPN-0068 says that the design was
 # linked without LEF, which the session does on purpose.
-flat_timing = python3 scripts/check_flat_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
+flat_timing = CNR_GRADE=$(GRADE) python3 scripts/check_flat_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
 	--known-warning LPN-0068 $(1)
 
 # Hierarchical against flat timing of the top's crossings into the engines
 # $(1) is the comparison's arguments. It starts each timer session with this
 # command line, and its sessions too link without LEF (LPN-0068).
-hier_timing = python3 scripts/compare_hier_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
+hier_timing = CNR_GRADE=$(GRADE) python3 scripts/compare_hier_timing.py --timer "laypnr -no_splash -threads $(THREADS) -exit" \
 	--known-warning LPN-0068 $(1)
 
 .DEFAULT_GOAL :=
