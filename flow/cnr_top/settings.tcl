@@ -208,7 +208,11 @@ set macro_hold_uncertainty 0.10
 # the nets into and out of the engines, whose abstract carries no antenna
 # figures.
 set route_layers $signal_layer_bottom-$signal_layer_top
-set route_layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# Metal2 is held back for the cells' pin access, but less than in the
+# engine, whose rows are 80% full against the top's 24%. At 0.65 the wires
+# that turn round engine 0's north-west corner from the west strip took the
+# global route 14 tracks over at 150 MHz.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # A few tracks over the reduced Metal2 capacity on edges that still have
 # free tracks, as in the west strip, route clean in detail, so only a larger
 # overflow stops the stage.
