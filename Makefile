@@ -206,10 +206,12 @@ $(ENGINE_VIEWS)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views.sum
 ENGINE_VIEWS_130 := $(BUILD_ROOT)/cnr_engine/views_130
 ENGINE_VIEW_FILES_130 := $(ENGINE_VIEWS_130)/cnr_engine_slow.lib $(ENGINE_VIEWS_130)/cnr_engine_typ.lib \
 	$(ENGINE_VIEWS_130)/cnr_engine_fast.lib
-$(BUILD_ROOT)/%/stamps/views_130.sum: $(BUILD_ROOT)/%/eco.odb $(ENGINE_PARASITICS)/cnr_engine_slow.spef \
-	flow/common/timing_model.tcl constraints/%.sdc FORCE
+# Their stamp stands in a folder of its own, because a stage records each
+# output by its file name beside the stamp.
+$(BUILD_ROOT)/cnr_engine/stamps/views_130/views.sum: $(BUILD_ROOT)/cnr_engine/eco.odb \
+	$(ENGINE_PARASITICS)/cnr_engine_slow.spef flow/common/timing_model.tcl constraints/cnr_engine.sdc FORCE
 	$(call stamp,$(ENGINE_VIEW_FILES_130),$(filter-out $(firstword $(ENGINE_SPEFS)),$(ENGINE_SPEFS)))
-$(ENGINE_VIEWS_130)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views_130.sum
+$(ENGINE_VIEWS_130)/cnr_engine_%.lib: $(BUILD_ROOT)/cnr_engine/stamps/views_130/views.sum
 	$(call unfinish,$<,$@)
 	$(call layout,cnr_engine,flow/common/timing_model.tcl,CORNERS=$* CNR_GRADE=130 VIEWS_DIR=$(ENGINE_VIEWS_130),_130_$*)
 	$(call finish,$<,$@)
