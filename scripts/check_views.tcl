@@ -4,6 +4,7 @@ set views $::env(CHECK_VIEWS)
 set tables $::env(CHECK_TABLES)
 set out $::env(CHECK_OUT)
 set step $::env(CHECK_STEP)
+set grade $::env(CNR_GRADE)
 set design cnr_top
 file mkdir $out
 set failed {}
@@ -23,6 +24,19 @@ set supply_layer TopMetal1
 set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set chip_layers {TopVia2 TopMetal2}
 set keepout_fraction 0.2
+
+# Set the clock period of each grade and mode
+set periods [dict create 130 {func 7.69 shift 40.0} 150 {func 6.666 shift 40.0}]
+
+# Name the views of this grade
+# The functional constraints come once a grade, and the shift constraints
+# and the Liberty views serve both grades.
+proc sdc_view {folder mode {grade ""}} {
+    if {$mode eq "func"} {
+        return $folder/${::design}_func_[expr {$grade eq "" ? $::grade : $grade}].sdc
+    }
+    return $folder/${::design}_$mode.sdc
+}
 
 proc item {name ok detail} {
     puts "[expr {$ok ? {pass} : {FAIL}}]  $name: $detail"
@@ -199,8 +213,29 @@ if {$step eq "doctor"} {
         }
         sdc_source {
             # Leave a Tcl line in the constraints
-            rewrite $copy/${design}_func.sdc {^(current_design .*)$} "\\1\nsource /opt/signoff/sdc.tcl"
+            rewrite [sdc_view $copy func] {^(current_design .*)$} "\\1\nsource /opt/signoff/sdc.tcl"
             set expected "SDC statements"
+        }
+        sdc_grade {
+            # Hand off the other grade's functional constraints
+            set other [lindex [lsearch -all -inline -not [dict keys $periods] $grade] 0]
+            file copy -force [sdc_view $copy func $other] [sdc_view $copy func]
+            set expected "clock period"
+        }
+        sdc_reference {
+            # Give the reference register its synthesis tag back
+            set path [sdc_view $copy func]
+            set source [open $path]
+            set text [read $source]
+            close $source
+            set pattern {(-reference_pin \[get_pins \{[^\}]*)_reg((?:\[[0-9]+\])*)/}
+            if {![regsub -all $pattern $text {\1\2$_DFF_P_/} text]} {
+                error "self-test: no reference register in $path"
+            }
+            set target [open $path w]
+            puts -nonewline $target $text
+            close $target
+            set expected "reference register"
         }
         default {
             error "self-test: unknown case $case"
@@ -218,12 +253,12 @@ if {$step eq "block"} {
     set corner $::env(CORNERS)
     set database $::env(CHECK_DB)
     set spef $views/${design}_$corner.spef
-    require_files "VIEWS block $corner" [list $database $spef $::env(SDC_FILE)]
+    require_files "VIEWS block $corner $grade" [list $database $spef $::env(SDC_FILE)]
     read_db $database
     source flow/common/kit.tcl
     read_sdc [view_constraints $out/view_constraints_$corner.sdc]
     set_propagated_clock [all_clocks]
-    read_spef $spef
+    read_quietly "SPEF read" [list read_spef $spef]
     set block [ord::get_db_block]
     set die [$block getDieArea]
 
@@ -245,15 +280,15 @@ if {$step eq "block"} {
     }
     close $target
     puts "block $corner: [dict size $figures] ports timed, written to $table"
-    finish "VIEWS block $corner"
+    finish "VIEWS block $corner $grade"
 }
 
 if {$step eq "sdc"} {
     # Read one mode's constraints on the hand-off netlist
     set mode $::env(CHECK_MODE)
-    set sdc $views/${design}_$mode.sdc
+    set sdc [sdc_view $views $mode]
     set netlist $views/$design.v
-    require_files "VIEWS sdc $mode" [list $sdc $netlist]
+    require_files "VIEWS sdc $mode $grade" [list $sdc $netlist]
     scan_statements "SDC statements" $sdc {^\s*(?:#.*|(\w+)\s.*|)$} \
         {create_clock set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay set_load \
         set_driving_cell set_case_analysis set_timing_derate set_max_fanout current_design}
@@ -275,25 +310,53 @@ if {$step eq "sdc"} {
     read_quietly "netlist link" [list link_design $design]
     read_quietly "SDC read" [list read_sdc $sdc]
 
-    # Compare the clock and the scan enable with the mode
-    set periods [dict create func 7.69 shift 40.0]
+    # Compare the clock and the scan enable with the mode and grade
     set clock [get_clocks -quiet clk]
     set period [expr {[llength $clock] ? [sta::time_sta_ui [$clock period]] : "none"}]
-    item "clock period" [expr {$period ne "none" && abs($period - [dict get $periods $mode]) < 1e-6}] \
-        [format "clk at %s ns in mode %s" [expr {$period eq "none" ? $period : [format %.3f $period]}] $mode]
+    set expected [dict get $periods $grade $mode]
+    item "clock period" [expr {$period ne "none" && abs($period - $expected) < 1e-6}] \
+        [format "clk at %s ns in mode %s of grade %s, %s ns expected" \
+            [expr {$period eq "none" ? $period : [format %.3f $period]}] $mode $grade $expected]
     set source [open $sdc]
-    set held [regexp -line {^set_case_analysis 0 \[get_ports \{scan_en\}\]$} [read $source]]
+    set text [read $source]
     close $source
+    set held [regexp -line {^set_case_analysis 0 \[get_ports \{scan_en\}\]$} $text]
     item "scan enable" [expr {$held == ($mode eq "func")}] \
         [expr {$held ? "scan_en held at 0" : "scan_en free"}]
-    finish "VIEWS sdc $mode"
+
+    # Hold the budgets' reference register to a name from the RTL
+    # Synthesis tags each register's name with its cell kind ($_DFF_P_),
+    # which the hand-off views drop.
+    set tag {\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_}
+    set found [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $text]
+    set pins [lsort -unique [lmap {whole pin} $found {set pin}]]
+    set faults {}
+    foreach pin $pins {
+        if {[regexp $tag $pin]} {
+            lappend faults "$pin has a synthesis tag"
+        } elseif {![llength [get_pins -quiet $pin]]} {
+            lappend faults "$pin is not in the netlist"
+        }
+    }
+    if {[llength $pins] != 1} {
+        lappend faults "[llength $pins] reference pins, one expected"
+    }
+    item "reference register" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? [lindex $faults 0] : "budgets count from [lindex $pins 0]"}]
+
+    # Find no synthesis tag in the netlist's names
+    set source [open $netlist]
+    set tags [regexp -all $tag [read $source]]
+    close $source
+    item "netlist names" [expr {!$tags}] "$tags names with a synthesis tag"
+    finish "VIEWS sdc $mode $grade"
 }
 
 # Read the views in a trial chip with the kit's technology LEF
 set lef $views/$design.lef
 set libraries [dict create slow $views/${design}_slow.lib fast $views/${design}_fast.lib]
 set block_tables [dict create slow $tables/block_slow.tsv fast $tables/block_fast.tsv]
-require_files "VIEWS" [concat [list $lef $::env(SDC_FILE)] [dict values $libraries] [dict values $block_tables]]
+require_files "VIEWS $grade" [concat [list $lef $::env(SDC_FILE)] [dict values $libraries] [dict values $block_tables]]
 set kit_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 read_lef $kit_lef/sg13g2_tech.lef
 read_lef $kit_lef/sg13g2_stdcell.lef
@@ -301,7 +364,7 @@ read_quietly "LEF read" [list read_lef $lef]
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
     item "LEF macro" 0 "$lef has no macro $design"
-    finish VIEWS
+    finish "VIEWS $grade"
 }
 
 # Read both Liberty views, each line held to the statements that they use
@@ -371,7 +434,7 @@ close $target
 read_quietly "chip netlist read" [list read_verilog $chip_netlist]
 read_quietly "chip link" [list link_design cnr_chip]
 if {"chip netlist read" in $failed || "chip link" in $failed} {
-    finish VIEWS
+    finish "VIEWS $grade"
 }
 set margin 200.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -594,4 +657,4 @@ foreach corner [dict keys $libraries] {
                 [expr {[llength $misses] ? ", [llength $misses] off, first [lindex $misses 0]" : ""}]]
     }
 }
-finish VIEWS
+finish "VIEWS $grade"

@@ -10,8 +10,11 @@ import tempfile
 
 VIEWS = ["cnr_top.gds", "cnr_top.lef", "cnr_top_slow.lib", "cnr_top_fast.lib", "cnr_top.v",
          "cnr_top_slow.spef", "cnr_top_fast.spef", "cnr_engine_slow.spef", "cnr_engine_fast.spef",
-         "cnr_top_func.sdc", "cnr_top_shift.sdc"]
-ABSTRACT = ["cnr_top.lef", "cnr_top_func.sdc", "cnr_top_shift.sdc"]
+         "cnr_top_func_130.sdc", "cnr_top_func_150.sdc", "cnr_top_shift.sdc"]
+VIEW_ENDINGS = (".gds", ".lef", ".lib", ".v", ".spef", ".sdc")
+
+# Releases up to 1.4 had the 130 MHz grade alone, and named no grade
+UNGRADED = "130"
 
 
 def checksum(path):
@@ -113,23 +116,49 @@ def compare_sdc(old_path, new_path, failures):
         print(f"sdc:   {line[:160]}", flush=True)
 
 
+# Pairs of views
+
+def counterpart(view, old_folder):
+    """The old release's view that a new view is compared with, or None for a view new in this release."""
+    if os.path.isfile(os.path.join(old_folder, view)):
+        return view
+    ungraded = re.sub(rf"_{UNGRADED}(\.\w+)$", r"\1", view)
+    if ungraded != view and os.path.isfile(os.path.join(old_folder, ungraded)):
+        return ungraded
+    return None
+
+
 def compare(old_folder, new_folder):
     failures = []
-    print(f"{'view':<24} {'old sha256':<16} {'new sha256':<16} same", flush=True)
+    pairs = []
+    print(f"{'view':<24} {'old view':<24} {'old sha256':<16} {'new sha256':<16} same", flush=True)
     for view in VIEWS:
-        old_path = os.path.join(old_folder, view)
         new_path = os.path.join(new_folder, view)
-        if not (os.path.isfile(old_path) and os.path.isfile(new_path)):
+        old_view = counterpart(view, old_folder)
+        if not os.path.isfile(new_path):
             failures.append(f"{view} missing")
-            print(f"{view:<24} missing in {old_folder if not os.path.isfile(old_path) else new_folder}", flush=True)
+            print(f"{view:<24} missing in {new_folder}", flush=True)
             continue
-        old_sum = checksum(old_path)
         new_sum = checksum(new_path)
-        print(f"{view:<24} {old_sum[:16]} {new_sum[:16]} {'yes' if old_sum == new_sum else 'no'}", flush=True)
+        if old_view is None:
+            print(f"{view:<24} {'none, new':<24} {'':<16} {new_sum[:16]}", flush=True)
+            continue
+        pairs.append((old_view, view))
+        old_sum = checksum(os.path.join(old_folder, old_view))
+        print(f"{view:<24} {old_view:<24} {old_sum[:16]} {new_sum[:16]} {'yes' if old_sum == new_sum else 'no'}",
+              flush=True)
+
+    # A view of the old release that no new view follows is lost to the chip
+    paired = {old_view for old_view, _ in pairs}
+    for name in sorted(os.listdir(old_folder)):
+        if name.endswith(VIEW_ENDINGS) and os.path.isfile(os.path.join(old_folder, name)) and name not in paired:
+            failures.append(f"{name} dropped")
+            print(f"{name:<24} only in {old_folder}", flush=True)
     try:
         compare_lef(os.path.join(old_folder, "cnr_top.lef"), os.path.join(new_folder, "cnr_top.lef"), failures)
-        for view in ABSTRACT[1:]:
-            compare_sdc(os.path.join(old_folder, view), os.path.join(new_folder, view), failures)
+        for old_view, view in pairs:
+            if view.endswith(".sdc"):
+                compare_sdc(os.path.join(old_folder, old_view), os.path.join(new_folder, view), failures)
     except (OSError, ValueError) as error:
         failures.append(str(error))
     for failure in failures:
@@ -157,8 +186,12 @@ def self_test(old_folder, new_folder):
     def change_sdc(text):
         return text.replace("-period 7.6900", "-period 7.7000", 1)
 
+    def drop_view(text):
+        return None
+
     cases = [("cnr_top.lef", "pin moved", move_pin), ("cnr_top.lef", "pin order", swap_pins),
-             ("cnr_top.lef", "outline", grow_outline), ("cnr_top_func.sdc", "clock period", change_sdc)]
+             ("cnr_top.lef", "outline", grow_outline), ("cnr_top_func_130.sdc", "clock period", change_sdc),
+             ("cnr_top_func_150.sdc", "view dropped", drop_view)]
     status = 0
     for view, name, doctor in cases:
         with tempfile.TemporaryDirectory() as folder:
@@ -173,7 +206,8 @@ def self_test(old_folder, new_folder):
                 print(f"self-test: case {name} could not be made", flush=True)
                 status = 1
                 continue
-            open(os.path.join(folder, view), "w").write(doctored)
+            if doctored is not None:
+                open(os.path.join(folder, view), "w").write(doctored)
             print(f"self-test: case {name}", flush=True)
             result = compare(new_folder, folder)
             if result == 0:

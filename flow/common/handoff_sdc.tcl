@@ -1,9 +1,11 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode and grade
 
-read_db $::env(BUILD_DIR)/eco.odb
-source flow/common/kit.tcl
+# Read the renamed database, whose names the hand-off parasitics carry
 set handoff $::env(HANDOFF_DIR)
+read_db $handoff/work/$::env(LEVEL).odb
+source flow/common/kit.tcl
 set mode $::env(SIGNOFF_MODE)
+set output $::env(HANDOFF_SDC)
 
 # Time the routed tree at both corners
 foreach corner $corners {
@@ -19,7 +21,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Write them as plain constraints
-set written $handoff/work/${level}_$mode.sdc
+set written $handoff/work/[file tail $output]
 write_sdc -digits 4 $written
 
 # Take the library names off the driving cells
@@ -29,7 +31,7 @@ set source [open $written]
 set text [read $source]
 close $source
 regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-set target [open $handoff/${level}_$mode.sdc w]
+set target [open $output w]
 puts -nonewline $target $text
 close $target
-puts "handoff: wrote $handoff/${level}_$mode.sdc for mode $mode"
+puts "handoff: wrote $output for mode $mode at grade $::env(CNR_GRADE)"
