@@ -392,3 +392,17 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
      - Both tell the chip to load the table after every reset and describe
        release 1.4.
      - None (documents)
+   * - 36
+     - The locked testbench offers filler beats in the three edges before
+       each reset, so no run places a reset while a table data beat is in
+       the input port or a write is in the table's write queue, and the
+       rule for those corners rested on the trace of rows 32 to 35.
+     - Minor
+     - Release 1.5 adds a top-level test of its own that resets at those
+       corners, during a held header and at the end of a one-word load,
+       and offers a beat in every cycle of each reset. It checks every
+       table write at the RAM, that no beat taken in a reset's first two
+       edges is written, that no handshake completes in reset, that the
+       first beat is taken at f+5, and every output against the model.
+     - ``make table-reset``, seen to fail on a copy whose write queue keeps
+       a write that arrives as the reset acts (``make table-reset-mutant``)

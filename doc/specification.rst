@@ -10,7 +10,9 @@ back. Overlap-save with a 256-sample overlap makes the block transform a
 continuous filter, so 768 samples leave for every 768 that arrive.
 
 The block is a hard macro on IHP SG13G2, clocked at 130 MHz (7.69 ns) at the
-slow corner (1.08 V, 125 C). It is built in two levels. The FFT engine
+slow corner (1.08 V, 125 C). From release 1.5 the same layout also serves a
+150 MHz grade (6.666 ns), which takes a decimated rate of 60 MS/s. It is
+built at 150 MHz and signed off at both grades. It is built in two levels. The FFT engine
 ``cnr_engine`` is hardened once and placed twice, and the top level ``cnr_top``
 holds the nine SRAM macros and every other unit. The number of engines is the
 parameter ``ENGINES`` of ``cnr_top``. It is 2, which synthesis showed to be
@@ -731,9 +733,11 @@ Metal-only changes
 
 A change in metal alone runs as the ECO stage on the routed database
 (``flow/common/functional_eco.tcl`` with ``ECO_CHANGE``), as release 1.4
-does. The change is a short Tcl file in ``eco/`` beside the RTL patch. It
-names each cell of the new logic, the spare master that the cell takes and
-the signal on each input, and the start pins that move to a new signal.
+did on release 1.3's top (commit 32e5dd8 holds its files). The change is a
+short Tcl file in ``eco/`` beside the RTL patch, which make takes from
+``ECO_CHANGE`` and ``ECO_PATCH``. It names each cell of the new logic, the
+spare master that the cell takes and the signal on each input, and the
+start pins that move to a new signal.
 
 .. table:: Signals of a change
 
@@ -1023,16 +1027,25 @@ them.
 Clocks, resets and modes
 ------------------------
 
-There is one clock, ``clk``, and both streams are synchronous to it.
+There is one clock, ``clk``, and both streams are synchronous to it. The
+functional period depends on the speed grade, and scan shift runs at 25 MHz
+in both. The constraints take the grade from ``CNR_GRADE`` (130 or 150),
+and the layout is built at 150 MHz.
 
 .. table:: Modes
 
-   =========  ============  =============  =========================================================
-   Mode       Period        Case analysis  What it times
-   =========  ============  =============  =========================================================
-   ``func``   7.69 ns       scan_en = 0    Every functional path and the stream ports
-   ``shift``  40 ns         none           Shift paths, capture at the shift period, the scan_en network
-   =========  ============  =============  =========================================================
+   =========  ==========================  =============  =========================================================
+   Mode       Period                      Case analysis  What it times
+   =========  ==========================  =============  =========================================================
+   ``func``   7.69 ns (130), 6.666 (150)  scan_en = 0    Every functional path and the stream ports
+   ``shift``  40 ns                       none           Shift paths, capture at the shift period, the scan_en network
+   =========  ==========================  =============  =========================================================
+
+At 150 MHz the stream delays stay at 3.1 ns in and 3.85 ns out, because
+they come from the neighbours' clock-to-output and wire, not from the
+period. The engine's port budgets stay at 45% of the period, and reset and
+scan at 40%. A block of 768 samples may take 1,920 cycles at either grade,
+which is 12.8 us at 150 MHz.
 
 Reset
    ``rst_n`` is synchronous and active low. It is registered at the top and
@@ -1079,6 +1092,8 @@ Releases
             their pins, function and abstract of 1.2
    1.4      The rotator waits for a table load after every reset   Metal-only ECO on the spare cells
             (Baryte-CNR interface, Table state)                    of the routed top of release 1.3
+   1.5      A 150 MHz grade beside 130 MHz on one layout,          Both levels from RTL to GDS at
+            function of 1.4                                        150 MHz
    =======  =====================================================  ====================================
 
 In release 1.0 a stream that started before the phase table was loaded was
@@ -1109,6 +1124,16 @@ The register is a spare ``sg13g2_sdfrbpq_1``, and its next state and the
 gated enable are four spare gates of two clusters (see Metal-only changes),
 so every cell of release 1.3 keeps its master and place, and the layers
 below Metal1 are those of release 1.3. The engine, the top's pins, outline,
-LEF abstract and constraints are those of release 1.3. The sources keep the
-RTL of release 1.3, and the patch in ``eco/`` gives release 1.4's RTL,
-model and cases in a copy, as for release 1.1.
+LEF abstract and constraints are those of release 1.3. The sources kept the
+RTL of release 1.3, and a patch gave release 1.4's RTL, model and cases in a
+copy, as for release 1.1.
+
+Release 1.5 takes release 1.4's RTL, model and cases into the sources and
+lays out both levels again, at 150 MHz. No RTL changes: the RTL is proved
+equal to release 1.4's at the ports. The same layout is signed off at
+130 MHz and at 150 MHz, and the chip gets one GDS, LEF abstract, netlist
+and parasitics for both grades, with the functional constraints of each.
+The outline, pins, pin order and LEF abstract are those of release 1.4, so
+that the chip takes either grade without a floorplan change. The new
+layout has every spare cell free again, because release 1.4's register
+and gates are now synthesized with the rest.
