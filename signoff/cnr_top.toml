@@ -18,11 +18,13 @@ name = "shift"
 sdc = ["constraints/cnr_top.sdc"]
 vars = { CNR_GRADE = "130" }
 
-# Engines by their 130 MHz views
+# Engines by their 130 MHz views, each with the power of the engine's own
+# 130 MHz run
 [[macro]]
 name = "cnr_engine"
 lef = "build/cnr_engine/views/cnr_engine.lef"
 gds = "build/cnr_engine/final.gds"
+report = "build/signoff/cnr_engine/report.json"
 lib = { slow = "build/cnr_engine/views_130/cnr_engine_slow.lib", typical = "build/cnr_engine/views_130/cnr_engine_typ.lib", fast = "build/cnr_engine/views_130/cnr_engine_fast.lib" }
 
 # Power on the workload, 10% under release 1.2's 120.1 mW

@@ -17,11 +17,13 @@ name = "shift"
 sdc = ["constraints/cnr_top.sdc"]
 vars = { CNR_GRADE = "150" }
 
-# Engines by their 150 MHz views
+# Engines by their 150 MHz views, each with the power of the engine's own
+# 150 MHz run
 [[macro]]
 name = "cnr_engine"
 lef = "build/cnr_engine/views/cnr_engine.lef"
 gds = "build/cnr_engine/final.gds"
+report = "build/signoff/cnr_engine_150/report.json"
 lib = { slow = "build/cnr_engine/views/cnr_engine_slow.lib", typical = "build/cnr_engine/views/cnr_engine_typ.lib", fast = "build/cnr_engine/views/cnr_engine_fast.lib" }
 
 # Energy of one 768-sample block at the workload's block interval

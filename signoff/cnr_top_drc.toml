@@ -22,4 +22,5 @@ vars = { CNR_GRADE = "130" }
 name = "cnr_engine"
 lef = "build/cnr_engine/views/cnr_engine.lef"
 gds = "build/cnr_engine/final.gds"
+report = "build/signoff/cnr_engine/report.json"
 lib = { slow = "build/cnr_engine/views_130/cnr_engine_slow.lib", typical = "build/cnr_engine/views_130/cnr_engine_typ.lib", fast = "build/cnr_engine/views_130/cnr_engine_fast.lib" }
