@@ -1101,7 +1101,7 @@ def capacitance_file(arguments):
 
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SUPPLY_VOLTAGE = 1.2
-CLOCK_FREQUENCY = 130e6
+CLOCK_FREQUENCY = {130: 130e6, 150: 150e6}
 # The decap must hold each clock edge's charge within a droop of 7% of the
 # supply at the slow corner, where the same switched capacitance moves
 # 1.08 / 1.2 of the typical corner's charge, and the decap is counted at its
@@ -1129,10 +1129,22 @@ def read_power(path):
     return power
 
 
+def power_period(path):
+    """The mode.sdc beside a power table and the clock period in it, None where there is no such file."""
+    sdc = os.path.join(os.path.dirname(os.path.abspath(path)), "mode.sdc")
+    if not os.path.exists(sdc):
+        return sdc, None
+    match = re.search(r"^create_clock -name clk -period ([\d.]+)", open(sdc).read(), re.M)
+    if not match:
+        raise ValueError(f"{sdc} creates no clock clk")
+    return sdc, float(match.group(1))
+
+
 def plan(arguments):
     check = Check()
-    print(f"check_floorplan: region figures of {arguments.def_file} as {arguments.level} from {arguments.plan}",
-          flush=True)
+    frequency = CLOCK_FREQUENCY[arguments.grade]
+    print(f"check_floorplan: region figures of {arguments.def_file} as {arguments.level} from {arguments.plan}, "
+          f"at {frequency / 1e6:g} MHz", flush=True)
     loaded = load_layout(arguments, check)
     if loaded is None:
         return 1
@@ -1140,10 +1152,28 @@ def plan(arguments):
     try:
         power = read_power(arguments.plan)
         grid = layout_grid(design)
+        capacitance = read_capacitance(capacitance_file(arguments))
     except (OSError, ValueError) as error:
         check.report("plan inputs", False, str(error))
         return 1
     components = design["components"]
+
+    # Hold the power run's clock to the grade
+    # A table taken at the other grade would shift every need by 15%, and
+    # nothing in the table itself tells the grades apart.
+    try:
+        sdc, period = power_period(arguments.plan)
+    except (OSError, ValueError) as error:
+        check.report("power clock", False, str(error))
+        return 1
+    if period is None:
+        print(f"note  power clock: no {sdc}, so the table is taken to be at the grade's clock", flush=True)
+    else:
+        measured = 1e3 / period
+        check.report("power clock", abs(measured - frequency / 1e6) <= 0.01 * frequency / 1e6,
+                     f"{measured:.2f} MHz ({period:g} ns) in {sdc}, grade {frequency / 1e6:g} MHz")
+        if check.failed:
+            return 1
 
     # Match the power table to the layout
     names = {plain(name): name for name in components}
@@ -1163,27 +1193,41 @@ def plan(arguments):
                 if item["location"] is not None}
     regions = find_regions(design, arguments.level, grid)
     print(f"{'region':<12} {'tiles':>5} {'dynamic mW':>10} {'clock mW':>8} {'slow pC':>9} {'need pF':>8} "
-          f"{'filler um2':>10} {'reach tiles':>11} {'reach filler um2':>16}", flush=True)
+          f"{'decap pF':>8} {'filler um2':>10} {'reach tiles':>11} {'reach filler um2':>16}", flush=True)
+    verdicts = []
     for region, tiles in regions.items():
         area = reach(tiles)
-        dynamic = clock = filler = reach_filler = 0.0
+        dynamic = clock = filler = reach_filler = decap = 0.0
+        unknown = set()
         for name, tile in tiles_of.items():
             master = components[name]["master"]
             if master.startswith("sg13g2_fill") and tile in area:
                 width, height, _ = masters[master]
                 reach_filler += width * height
                 filler += width * height if tile in tiles else 0.0
+            if master.startswith("sg13g2_decap_") and tile in area:
+                if master in capacitance:
+                    decap += capacitance[master] / 1000.0
+                else:
+                    unknown.add(master)
             if tile not in tiles or not master.startswith("sg13g2_"):
                 continue
             watts = power[plain(name)][1]
             dynamic += watts
             if plain(name).startswith("clkbuf_") or master.startswith("sg13g2_slgcp_"):
                 clock += watts
-        charge = clock / (SUPPLY_VOLTAGE * CLOCK_FREQUENCY) * SLOW_VOLTAGE / SUPPLY_VOLTAGE
+        charge = clock / (SUPPLY_VOLTAGE * frequency) * SLOW_VOLTAGE / SUPPLY_VOLTAGE
+        need = 1e12 * charge / SUPPLY_DROOP
         print(f"{region:<12} {len(tiles):>5} {1e3 * dynamic:>10.2f} {1e3 * clock:>8.2f} {1e12 * charge:>9.2f} "
-              f"{1e12 * charge / SUPPLY_DROOP:>8.1f} {filler:>10.0f} {len(area):>11} {reach_filler:>16.0f}", flush=True)
-        if not tiles:
-            check.report(f"region {region}", False, "no tiles")
+              f"{need:>8.1f} {decap:>8.1f} {filler:>10.0f} {len(area):>11} {reach_filler:>16.0f}", flush=True)
+        verdicts.append((region, tiles, need, decap, unknown))
+
+    # Hold each region's decap to its need at this frequency
+    for region, tiles, need, decap, unknown in verdicts:
+        problems = ["no tiles"] if not tiles else []
+        problems += [f"no capacitance for {', '.join(sorted(unknown))}"] if unknown else []
+        check.report(f"decap {region} at {frequency / 1e6:g} MHz", not problems and decap >= need,
+                     f"{decap:.1f} pF against a need of {need:.1f} pF" + (f"; {'; '.join(problems)}" if problems else ""))
 
     # Sum the whole layout
     cells = [name for name in tiles_of if components[name]["master"].startswith("sg13g2_")]
@@ -1408,7 +1452,13 @@ def main():
     parser.add_argument("--root", default=".", help="root of the checkout")
     parser.add_argument("--self-test", action="store_true", help="also check broken copies of the DEF")
     parser.add_argument("--plan", metavar="POWER_TSV", help="print the decap regions' figures from a power table")
+    parser.add_argument("--grade", type=int, choices=sorted(CLOCK_FREQUENCY),
+                        help="speed grade in MHz at which the power table was taken (with --plan, default 130)")
     arguments = parser.parse_args()
+    if arguments.grade is not None and not arguments.plan:
+        parser.error("--grade applies to --plan only")
+    if arguments.grade is None:
+        arguments.grade = 130
     if arguments.level == "cnr_top" and not arguments.lef:
         arguments.lef = [os.path.join(arguments.root, "build", "cnr_engine", "views", "cnr_engine.lef")]
     if arguments.plan:
