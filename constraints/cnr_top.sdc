@@ -119,3 +119,14 @@ if {$mode eq "layout"} {
     set_multicycle_path -setup 5 -from [get_ports scan_en]
     set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
+
+# Input hold margin in the layout flow
+# The flat timing of the whole block counts the port budgets from the mean
+# clock arrival at every register, the engines' included, which came
+# 0.068 ns before the top's own at the fast corner in run T32. Input hold
+# then missed by 4 ps there, so the layout flow repairs every input's hold
+# against a minimum delay 0.1 ns below the budget's. Neither sign-off mode
+# reads these lines.
+if {$mode eq "layout"} {
+    set_input_delay {*}$at_registers -min -0.1 [concat $sample_inputs $result_inputs $test_inputs]
+}
