@@ -94,7 +94,7 @@ set decap_regions {
     clock_gates {cell sg13g2_slgcp_1}
     regfile {unit u_regfile}
 }
-set decap_need {regfile 140.1 butterfly 123.1 clock_gates 130.3}
+set decap_need {regfile 115.1 butterfly 142.3 clock_gates 127.2}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's

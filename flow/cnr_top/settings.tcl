@@ -132,8 +132,9 @@ set place_density 0.60
 
 # Read-data registers
 # Each register that an SRAM output drives stands on the free site nearest
-# that pin, and no farther from it than this (Manhattan, pin to pin).
-set read_register_max_distance 300.0
+# that pin, and no farther from it than this (Manhattan, pin to pin), the
+# bound of the 150 MHz read (Baryte-CNR specification, 150 MHz grade).
+set read_register_max_distance 45.0
 
 # Spare cells
 # A 12 by 8 grid over the core gives cells of 229.8 um by 246.2 um. Only
@@ -245,7 +246,7 @@ set decap_regions {
     logic {unit *}
     clock_gates {cell sg13g2_slgcp_1}
 }
-set decap_need {logic 180.3 clock_gates 66.1}
+set decap_need {logic 255.2 clock_gates 70.1}
 
 # Repair of the routed database
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's
