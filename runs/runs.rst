@@ -13,7 +13,11 @@ DEFs equal T23's. T28 was run on the layouts that T27 built at the commit
 that holds T27's recorded figures, and T29 in a working build whose ECO
 DEF equals T27's.
 ``cnr_top_eco`` is the top of release 1.1 in T11 to T14 and of release 1.4
-from T26 on. Slack is at the slow corner
+from T26 on. From T30 on the layout is timed at both grades: ``engine_150``
+and ``top_150`` are the sign-off configurations ``cnr_engine_150`` and
+``cnr_top_150`` at 6.666 ns, the other rows are at 7.69 ns, and T30 and T31
+are at 6.666 ns. T30 timed the layouts of T27 in a session of the path-class
+report, and T31 ran in a working build whose settings commit 789a525 holds. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.23 ns of setup uncertainty; before
 the clock tree it is taken with ideal clocks. Area is the standard-cell area
 placed at the level, without macros, filler and decap.
@@ -72,6 +76,14 @@ placed at the level, without macros, filler and decap.
    T28     ce4b62f   cnr_engine   release     +0.819    0         +0.065      2          0           838,489
    T28     ce4b62f   cnr_top_eco  release     +1.368    0         +0.065      5          0           331,299
    T29     ebdb216   cnr_top_eco  DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T30     32e5dd8   cnr_engine   timed 150   -0.179    -5.252    not run     n/a        n/a         838,489
+   T30     32e5dd8   cnr_top_eco  timed 150   +0.308    0         not run     n/a        n/a         331,299
+   T31     789a525   cnr_engine   routed 150  +0.323    0         +0.028      2          0           845,884
+   T31     789a525   cnr_top      routed 150  +0.471    0         +0.038      5          0           334,182
+   T32     bf79414   cnr_engine   sign-off    +1.264    0         +0.057      2          0           845,884
+   T32     bf79414   engine_150   sign-off    +0.240    0         +0.057      2          0           845,884
+   T32     bf79414   cnr_top      sign-off    +1.542    0         +0.064      5          0           334,182
+   T32     bf79414   top_150      sign-off    +0.518    0         +0.064      5          0           334,182
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -86,6 +98,8 @@ placed at the level, without macros, filler and decap.
    1.4      b9b4381 to ebdb216  ``table_loaded`` in the phase table unit gates  The hazard of rotating by an
                                 the rotation flag, as a patch in eco/ (sources  unloaded table, open since release
                                 unchanged)                                      1.1 (design review, rows 32 to 35)
+   1.5      b04db78             Release 1.4's patch taken into the sources,     A new layout from the RTL, at
+                                RTL otherwise unchanged                         150 MHz
    =======  ==================  ==============================================  ====================================
 
 Hold is at the fast corner. Routed figures are the flow's own (T3, T7) or the
@@ -118,6 +132,10 @@ before any repair. Records of the runs that decided something:
   1.3, its first clean run (T26, failed), sign-off from a clean checkout
   (T27), the release runs (T28), and the ECO top's DRC with the kit's extra
   rules and the strict antenna deck (T29).
+- T30 to T3x: release 1.5, the 150 MHz grade: release 1.4's layout timed at
+  6.666 ns by path class (T30), both levels laid out at 150 MHz in a working
+  build with the top's global-route tries (T31), the first sign-off of both
+  grades from a clean checkout (T32, failed).
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
