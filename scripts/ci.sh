@@ -52,7 +52,7 @@ step table_reset_mutant make table-reset-mutant
 
 # Flow at full size to GDS at 150 MHz, with the netlist proved equal to the RTL
 step flow make ci-flow
-step gds bash -c 'make LEVEL=cnr_engine gds && make LEVEL=cnr_top gds'
+step gds bash -c 'make LEVEL=cnr_engine gds views && make LEVEL=cnr_top gds'
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_self_test python3 scripts/flow_gate.py --self-test
 
