@@ -48,6 +48,7 @@ MACRO_FILES_cnr_top := $(SRAM_LEFS) $(SRAM_LIBS_SLOW) $(SRAM_LIBS_FAST) $(ENGINE
 BUILD_GRADE := 150
 GRADE ?= 150
 grade_config = $(1)$(if $(filter 130,$(GRADE)),,_$(GRADE))
+GRADE_PERIOD = $(if $(filter 130,$(GRADE)),7.69,6.666)
 
 # Environment of every stage
 # A build that reuses another level's module and constraints, as the ECO of
@@ -399,7 +400,8 @@ power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	@status=0; \
 	for level in $(LEVELS); do \
-		python3 scripts/power_breakdown.py --top $$level --netlist $(call power_run,$$level)/layout/final.v \
+		python3 scripts/power_breakdown.py --top $$level --period-ns $(GRADE_PERIOD) \
+			--netlist $(call power_run,$$level)/layout/final.v \
 			--instances $(call power_run,$$level)/power/instances.tsv \
 			--activity $(call power_run,$$level)/activity/activity.tcl \
 			--lib $$(if [ $$level = cnr_top ]; then echo $(power_libs_cnr_top); else echo $(power_libs_cnr_engine); fi) \

@@ -262,8 +262,8 @@ def run(arguments, sdc=None, modes=None, corners=None, folder=None):
 # Self-test
 
 def doctor_constraints(text):
-    """Cut the functional period to 3 ns and drop the output stream's output delays"""
-    text = re.sub(r"(func -\s*\n\s*layout \{\s*\n\s*set period )7\.69", r"\g<1>3.0", text)
+    """Cut the functional period of every grade to 3 ns and drop the output stream's output delays"""
+    text = re.sub(r"^(\s*set functional_period )[0-9.]+$", r"\g<1>3.0", text, flags=re.M)
     return re.sub(r"^set_output_delay .*\$result_outputs\n", "", text, flags=re.M)
 
 

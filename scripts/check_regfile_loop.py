@@ -307,8 +307,8 @@ def stretch_loop(text, arguments):
 
 
 def shorten_period(text):
-    """Cut the functional period to 3 ns"""
-    return re.sub(r"(func -\s*\n\s*layout \{\s*\n\s*set period )7\.69", r"\g<1>3.0", text)
+    """Cut the functional period of every grade to 3 ns"""
+    return re.sub(r"^(\s*set functional_period )[0-9.]+$", r"\g<1>3.0", text, flags=re.M)
 
 
 def self_test(arguments):
