@@ -202,6 +202,31 @@ source flow/common/scan_enable_tree.tcl
 
 # Buffer the ports, repair slew, load and fanout, then legalize
 buffer_ports
+
+# Keep the port buffers through every later repair
+# Sign-off wants a buffer between each switching port and the logic. The
+# hold repair at 150 MHz took the buffer of s_axis_tuser out and wired the
+# port to three cells (run T33).
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            lappend port_buffers $cell
+        }
+    }
+}
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            lappend port_buffers $cell
+        }
+    }
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept from repair"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
