@@ -84,6 +84,10 @@ placed at the level, without macros, filler and decap.
    T32     bf79414   engine_150   sign-off    +0.240    0         +0.057      2          0           845,884
    T32     bf79414   cnr_top      sign-off    +1.542    0         +0.064      5          0           334,182
    T32     bf79414   top_150      sign-off    +0.518    0         +0.064      5          0           334,182
+   T33     d802886   cnr_engine   sign-off    +1.264    0         +0.057      2          0           845,926
+   T33     d802886   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
+   T33     d802886   cnr_top      sign-off    +1.456    0         +0.101      1          0           334,352
+   T33     d802886   top_150      sign-off    +0.432    0         +0.101      1          0           334,352
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -134,8 +138,8 @@ before any repair. Records of the runs that decided something:
   rules and the strict antenna deck (T29).
 - T30 to T3x: release 1.5, the 150 MHz grade: release 1.4's layout timed at
   6.666 ns by path class (T30), both levels laid out at 150 MHz in a working
-  build with the top's global-route tries (T31), the first sign-off of both
-  grades from a clean checkout (T32, failed).
+  build with the top's global-route tries (T31), the first and second
+  sign-off of both grades from a clean checkout (T32 and T33, failed).
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
