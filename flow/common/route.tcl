@@ -60,6 +60,7 @@ estimate_parasitics -global_routing
 report_stage_figures global_route $overflow
 
 # Repair antennas on the global routes
+state_pin_gate_areas
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $build/reports/route_antenna_global.rpt
 
