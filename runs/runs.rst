@@ -88,6 +88,10 @@ placed at the level, without macros, filler and decap.
    T33     d802886   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
    T33     d802886   cnr_top      sign-off    +1.456    0         +0.101      1          0           334,352
    T33     d802886   top_150      sign-off    +0.432    0         +0.101      1          0           334,352
+   T34     2d174ea   cnr_engine   sign-off    +1.264    0         +0.057      2          0           845,926
+   T34     2d174ea   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
+   T34     2d174ea   cnr_top      sign-off    +1.485    0         +0.101      0          0           333,510
+   T34     2d174ea   top_150      sign-off    +0.461    0         +0.101      0          0           333,510
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
