@@ -11,7 +11,9 @@ copies, T24 on the layouts that T23 built at the commit that holds T23's
 recorded figures, and T25 in a working copy of T23's commit whose routed
 DEFs equal T23's. T28 was run on the layouts that T27 built at the commit
 that holds T27's recorded figures, and T29 in a working build whose ECO
-DEF equals T27's.
+DEF equals T27's. T36 and T37 were run on the layouts that T35 built, in
+T35's checkout with the figures that T35 recorded, which the commit after
+it holds.
 ``cnr_top_eco`` is the top of release 1.1 in T11 to T14 and of release 1.4
 from T26 on. From T30 on the layout is timed at both grades: ``engine_150``
 and ``top_150`` are the sign-off configurations ``cnr_engine_150`` and
@@ -92,6 +94,15 @@ placed at the level, without macros, filler and decap.
    T34     2d174ea   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
    T34     2d174ea   cnr_top      sign-off    +1.485    0         +0.101      0          0           333,510
    T34     2d174ea   top_150      sign-off    +0.461    0         +0.101      0          0           333,510
+   T35     7d2e0d5   cnr_engine   sign-off    +1.264    0         +0.057      2          0           845,926
+   T35     7d2e0d5   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
+   T35     7d2e0d5   cnr_top      sign-off    +1.485    0         +0.101      0          0           333,510
+   T35     7d2e0d5   top_150      sign-off    +0.461    0         +0.101      0          0           333,510
+   T36     7d2e0d5   cnr_top      DRC only    n/a       n/a       n/a         n/a        0           n/a
+   T37     7d2e0d5   cnr_engine   release     +1.264    0         +0.057      2          0           845,926
+   T37     7d2e0d5   engine_150   release     +0.240    0         +0.057      2          0           845,926
+   T37     7d2e0d5   cnr_top      release     +1.485    0         +0.101      0          0           333,510
+   T37     7d2e0d5   top_150      release     +0.461    0         +0.101      0          0           333,510
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -140,10 +151,13 @@ before any repair. Records of the runs that decided something:
   1.3, its first clean run (T26, failed), sign-off from a clean checkout
   (T27), the release runs (T28), and the ECO top's DRC with the kit's extra
   rules and the strict antenna deck (T29).
-- T30 to T3x: release 1.5, the 150 MHz grade: release 1.4's layout timed at
+- T30 to T37: release 1.5, the 150 MHz grade: release 1.4's layout timed at
   6.666 ns by path class (T30), both levels laid out at 150 MHz in a working
-  build with the top's global-route tries (T31), the first and second
-  sign-off of both grades from a clean checkout (T32 and T33, failed).
+  build with the top's global-route tries (T31), three sign-offs of both
+  grades from a clean checkout that failed (T32 to T34), sign-off from a
+  clean checkout (T35), the top's DRC with the kit's extra rules and the
+  strict antenna deck (T36), and the release runs (T37).
+- Mutants of release 1.5.
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
   engine crossings, on the layouts of release 1.2.
