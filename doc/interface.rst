@@ -13,7 +13,7 @@ Ports
    ===================  =====  =====  =====  =====================================================
    Port                 Dir    Width  Edge   Description
    ===================  =====  =====  =====  =====================================================
-   ``clk``              in     1      south  Clock, 130 MHz
+   ``clk``              in     1      south  Clock, 130 MHz or 150 MHz by grade
    ``rst_n``            in     1      south  Synchronous reset, active low
    ``scan_en``          in     1      south  Scan shift enable
    ``scan_in``          in     12     south  Scan chain inputs, 4 (ENGINES + 1)
@@ -33,7 +33,9 @@ Both streams follow AXI4-Stream: a beat is transferred at a rising edge of
 ``clk`` at which ``tvalid`` and ``tready`` are both high. ``s_axis_tlast``
 is read only on configuration beats. ``s_axis_tready`` and every output are
 driven from registers. Scan ports are only used in test, with ``scan_en``
-held low in functional mode.
+held low in functional mode. The block comes in two speed grades,
+130 MHz (7.69 ns) and 150 MHz (6.666 ns), and behaves the same in clock
+cycles at both.
 
 Sample stream
 -------------
@@ -184,19 +186,21 @@ Longest configuration hold
 
    The 6 cycles a job stand for the set swap and the job's share of the pass
    turnovers, as in the 1824-cycle block (480 + 864 + 480). The header is
-   therefore held for at most 3168 cycles (24.4 us), and for 1344 cycles when
-   no earlier block is waiting. Each further block waiting for the engines,
-   which an output stall can leave behind, adds 1824 cycles.
+   therefore held for at most 3168 cycles (24.4 us at 130 MHz, 21.1 us at
+   150 MHz), and for 1344 cycles when no earlier block is waiting. Each
+   further block waiting for the engines, which an output stall can leave
+   behind, adds 1824 cycles.
 
 Decimator buffering
-   The decimator goes on producing 2/5 of a sample a cycle while the header
-   is held and while the packet's own beats pass, since no sample may stand
-   inside a packet. Over the longest hold followed by a full table load
-   (513 beats) it must queue 0.4 x (3168 + 513) = 1473 samples, rounded up.
-   A held register write is one beat, so it needs 0.4 x 3169 = 1268. After
-   the packet the queue drains at 3/5 of a sample a cycle if the decimator
-   offers a queued sample in every cycle, and the ring does not hold the
-   input again while it drains.
+   The decimator goes on producing 2/5 of a sample a cycle (52 MS/s at
+   130 MHz, 60 MS/s at 150 MHz) while the header is held and while the
+   packet's own beats pass, since no sample may stand inside a packet. Over
+   the longest hold followed by a full table load (513 beats) it must queue
+   0.4 x (3168 + 513) = 1473 samples, rounded up. A held register write is
+   one beat, so it needs 0.4 x 3169 = 1268. After the packet the queue
+   drains at 3/5 of a sample a cycle if the decimator offers a queued sample
+   in every cycle, and the ring does not hold the input again while it
+   drains.
 
 Longest output stall
    At the full input rate, block ``b`` starts pass 1 in the cycle ``t`` of
@@ -208,7 +212,8 @@ Longest output stall
    finished its pass-1 loads, 480 cycles, by then, so the output of block
    ``b`` must end by ``t + 5920``. An output stall of ``D`` cycles within
    that output ends it at ``t + 2592 + D``, so a stall of up to 3328 cycles
-   (25.6 us) is absorbed without holding ``s_axis_tready``.
+   (25.6 us at 130 MHz, 22.2 us at 150 MHz) is absorbed without holding
+   ``s_axis_tready``.
 
    After a stall of that length block ``b + 2`` starts 2080 cycles late. The
    engines win back 1920 - 1824 = 96 cycles a block, so the backlog is gone

@@ -599,8 +599,9 @@ and raised the register's setup from 0.32 ns to 0.46 ns).
 
 A read register must therefore stand within 300 um of its SRAM pin,
 measured from pin to pin as the Manhattan distance, which leaves 12% for
-the route's detours. The floorplan check holds every SRAM data output to
-this bound.
+the route's detours. From release 1.5 the layout and the floorplan check
+hold every SRAM data output to the 45 um that the 150 MHz read allows
+instead (see 150 MHz grade).
 
 Placement puts each register that an SRAM output drives, found through any
 buffer, on the free site nearest that pin and holds it there (FIRM). It
@@ -695,7 +696,8 @@ with the wire at 0.16 fF/um and 0.93 ohm/um (the routed levels' figures),
 the slowest spare ``sg13g2_a22oi_1`` at 9.2 kOhm and a driver as weak as
 ``sg13g2_inv_1`` at 4.5 kOhm (both from the slopes of the slow Liberty).
 Half of each level's worst setup slack at release 1.1 (run T12) is given to
-the detour, and the other half to the change's own gates.
+the detour, and the other half to the change's own gates. At 150 MHz the
+clusters do not meet this budget (see 150 MHz grade).
 
 .. table:: Largest distance from a register to its nearest cluster
 
@@ -799,7 +801,7 @@ drop the static analysis checks. A region's need is therefore
 
 with P_clock the power of the region's clock network on the workload
 (internal and switching, from the sign-off command's power report at the
-typical corner, runs T18 and T19 since release 1.3), V = 1.2 V, f = 130 MHz and dV = 84 mV. The droop
+typical corner, runs T18 and T19 in release 1.3), V = 1.2 V, f = 130 MHz and dV = 84 mV. The droop
 counts at the slow corner, where the same switched capacitance moves 1.08 /
 1.2 of that charge, so the need is taken at 0.9 Q and the decap at its
 slow-corner capacitance.
@@ -831,10 +833,13 @@ counts for each region that reaches it.
 The engine's register-file and clock-gate regions need more than in release
 1.2, because release 1.3's 31 new gates and their branches stand there, and
 the butterfly and the top need less, because fewer registers are clocked in
-every cycle.
+every cycle. Release 1.5 sets every region's need again from the power of
+its own layout (run T32), and the layout's settings hold those needs, which
+150 MHz grade gives beside the decap placed.
 
 The floorplan check prints these figures from a sign-off power report and
-the layout that it belongs to, with ``--plan``.
+the layout that it belongs to, with ``--plan``. For a power report of the
+150 MHz grade it takes ``--grade 150`` (see 150 MHz grade).
 
 The kit's decap cells were simulated at each corner, and the smallest
 value, the slow corner's, is the one counted.
@@ -857,6 +862,254 @@ the clock network's in an engine (20.8 mW of internal power against 5.7 mW,
 run T12), which would need several times the free area of the engine's
 core. It is left to the grid and to the chip's own decoupling, as listed in
 Baryte-CNR integration notes, Supply.
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+Release 1.5 adds a 150 MHz grade. The block keeps one layout, which is
+built at 6.666 ns and signed off at both 7.69 ns and 6.666 ns. The
+constraints take the grade from ``CNR_GRADE``. The sign-off configurations
+``cnr_engine`` and ``cnr_top`` time the 130 MHz grade, and
+``cnr_engine_150`` and ``cnr_top_150`` the 150 MHz grade. The sections above
+derive the budgets at 7.69 ns. Here they are derived again at 6.666 ns.
+Every measured figure comes from run T35, from its sign-off run under the
+configuration named beside the figure, or from the floorplan or clock-tree
+check on its routed layouts. Timing figures are setup slacks in mode
+``func`` at the slow corner.
+
+SRAM read at 150 MHz
+^^^^^^^^^^^^^^^^^^^^
+
+The items are those of SRAM read, with the macro clock at the 1.50 ns
+advance of the design.
+
+.. table:: Bank read to the register beside the pin at 6.666 ns, slow corner
+
+   ==============================================  ========
+   Item                                            ns
+   ==============================================  ========
+   Period                                          6.666
+   Macro clock ahead of the register               +1.50
+   Setup uncertainty                               -0.23
+   Clock-to-output with 5% late derate             -6.95
+   Register setup (sg13g2_sdfrbpq_1)               -0.35
+   Left for the clock derate and the wire          0.64
+   ==============================================  ========
+
+The derates on the two clock branches take 0.15 ns of the 0.64 ns (5% of
+the SRAM branch's 0.73 ns and of the register branch's 2.19 ns) and the
+tolerance of the advance 0.06 ns, as in Read register distance. With the
+0.4 ns that repair holds above zero, about 0.025 ns is left for the wire. At that
+length the wire's resistance adds almost nothing, so each micron costs
+0.56 ps, and the read register may stand 45 um from its pin.
+
+This is the limit of the layout at both grades, in place of the 300 um of
+Read register distance. The top's settings hold it
+(``read_register_max_distance``), placement puts every read register on a
+free site within it, and the floorplan check fails a layout in which any
+SRAM data output stands farther from its register, pin to pin as the
+Manhattan distance. In the routed top of run T35 every read register stands
+within 27.0 um of its pin, which costs at most 0.02 ns.
+
+The layout gives a little less advance than the design. The clock-tree
+check on the routed top of run T35 measures the SRAM clock pins 1.462 ns
+ahead of the top's registers at the slow corner and 0.607 ns at the fast
+corner, and the tree does not change with the grade. The 0.04 ns by which
+the slow corner falls short of 1.50 ns lies within the tolerance, so the
+45 um stands. The worst bank read has 0.461 ns of slack at 6.666 ns
+(``cnr_top_150``) and 1.485 ns at 7.69 ns (``cnr_top``), so it keeps the
+0.4 ns of repair at both grades, and the phase table's read keeps 2.032 ns
+at 6.666 ns. At the fast corner the advance is 0.09 ns under the 0.7 ns
+estimated in SRAM read and still covers the macro's input hold of about
+0.4 ns. The worst hold at an SRAM input keeps 0.255 ns at both grades.
+
+Register-file read at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Of the 6.666 ns period, the setup uncertainty and the 5% late derate leave
+6.1 ns. The launching register's clock-to-output and the butterfly input
+register's setup leave 5.3 ns for the read logic and its wire. The read
+keeps the 3.5 ns of Register-file read, and the margin beyond it falls from
+2.8 ns to 1.8 ns.
+
+The routed engine shows that the 3.5 ns estimate was short. The worst read,
+from ``u_address.read_address`` to ``u_butterfly.operand_data``, has
+1.375 ns of slack at 7.69 ns (``cnr_engine``) and 0.351 ns at 6.666 ns
+(``cnr_engine_150``). By the count above the read and its wire take about
+4.9 ns at both grades. The read still reaches the butterfly in one cycle at
+150 MHz, with 0.35 ns to spare.
+
+Engine port budgets at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's side of each crossing gets 0.45 x 6.666 = 3.00 ns, and the engine
+keeps 3.67 ns for its register and the wire to its pin. Shift keeps its
+40 ns period and its 18.0 ns. On the top's side the launching register and
+the derate take about 0.6 ns, so about 2.4 ns remains for the route.
+
+.. table:: Worst crossing paths, run T35
+
+   ==========================================  ==============  ==============
+   Path                                        130 MHz (ns)    150 MHz (ns)
+   ==========================================  ==============  ==============
+   Engine input port to its register           2.479           1.916
+   Engine register to its output port          2.672           2.108
+   Top register to an engine pin               2.854           1.830
+   Engine pin to a top register                2.383           1.359
+   ==========================================  ==============  ==============
+
+The engine's figures are those of ``cnr_engine`` and ``cnr_engine_150``,
+without the scan ports, and the top's those of ``cnr_top`` and
+``cnr_top_150``, timed through the engine's views of each grade. Every
+crossing keeps at least 1.36 ns at 150 MHz.
+
+Decap at 150 MHz
+^^^^^^^^^^^^^^^^
+
+The charge of a clock edge does not depend on the period. The clock
+network's power rises with the frequency, so Q = P_clock / (V x f) and the
+need of Decap keep their values. Release 1.5 sets each region's need from
+the clock power of its first sign-off layout (run T32), and the layout's
+settings (``decap_need``) hold those needs. Insertion aims 10% above them.
+The table gives each region's clock power in the power reports of both
+grades of run T35, the need that follows from it, the need in the
+settings, and the decap that the layout holds in the region's reach at the
+slow-corner capacitance. The floorplan check prints these figures with
+``--plan`` and ``--grade 150``.
+
+.. table:: Decap need of each region at both grades, run T35
+
+   ======  ===========  ============  ============  ==================  =========  ============  ==========  =====
+   Level   Region       P_clock at    P_clock at    0.9 Q at slow (pC)  Need (pF)  Settings      Decap (pF)  Meets
+                        130 MHz (mW)  150 MHz (mW)                                 (T32, pF)
+   ======  ===========  ============  ============  ==================  =========  ============  ==========  =====
+   Engine  regfile      1.68          1.93          9.67                115.1      115.1         126.6       yes
+   Engine  butterfly    2.07          2.39          11.95               142.3      142.3         168.5       yes
+   Engine  clock_gates  1.85          2.14          10.68               127.2      127.2         151.2       yes
+   Top     logic        3.00          3.46          17.32               206.2      255.2         280.7       yes
+   Top     clock_gates  0.85          0.99          4.93                58.7       70.1          140.0       yes
+   ======  ===========  ============  ============  ==================  =========  ============  ==========  =====
+
+The engine's figures are those of ``cnr_engine`` and ``cnr_engine_150``, the
+top's those of ``cnr_top`` and ``cnr_top_150``. Both grades give the same
+charge and the same need to within 0.1 pF, and every region holds more
+decap than both its own need and the need in the settings, which is what
+the last column gives.
+
+The engine's layout draws the clock power that T32's did, so its needs
+equal the settings. The top's clock network draws less than in T32 (3.00 mW
+in the logic region at 130 MHz against 3.72 mW), so its own needs fall
+below the settings, and the decap placed for the settings covers both. The
+clock-gate region holds twice the need in its settings because its tiles
+lie among the logic region's and reach the same decap. In T32 the top's
+logic region held only the 198.3 pF placed for the 180.3 pF of release 1.3,
+against the 255.2 pF that its power gave. Note that the butterfly region
+needs 142.3 pF, more than the 123.1 pF of release 1.3.
+
+Spare detour at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^
+
+As in Spare cells, half of each level's worst setup slack is given to the
+detour, and t(d) turns that budget into a distance. The largest distance
+from a register to its nearest cluster is that of the floorplan check on
+the routed layouts of run T35.
+
+.. table:: Detour budget at both grades, run T35
+
+   ======  =====  ===========  ========  ========  ===============  =====
+   Level   Grade  Worst setup  Budget    Distance  Largest in the   Meets
+                                                   layout
+   ======  =====  ===========  ========  ========  ===============  =====
+   Engine  130    +1.264 ns    0.63 ns   283 um    148.3 um         yes
+   Engine  150    +0.240 ns    0.12 ns   55 um     148.3 um         no
+   Top     130    +1.485 ns    0.74 ns   331 um    224.1 um         yes
+   Top     150    +0.461 ns    0.23 ns   105 um    224.1 um         no
+   ======  =====  ===========  ========  ========  ===============  =====
+
+At 150 MHz the clusters do not meet the detour budget at either level.
+Meeting it would take clusters about 2.7 times as close in an engine and
+2.1 times at the top, which is about seven and five times as many. A path
+can still take a change in metal alone where its own slack covers the
+change. The detour to the farthest cluster costs t(d_max), and the change's
+own gates are given as much again, so such a path needs 2 x t(d_max) of
+slack.
+
+.. table:: Endpoints whose slack covers the full detour at 150 MHz, run T35
+
+   ======  ========  =========  ============  ========================  ========================
+   Level   d_max     t(d_max)   Slack needed  Functional endpoints      All endpoints
+   ======  ========  =========  ============  ========================  ========================
+   Engine  148.3 um  0.328 ns   0.657 ns      5,189 of 5,641 (92.0%)    10,689 of 11,141 (95.9%)
+   Top     224.1 um  0.499 ns   0.997 ns      3,027 of 3,429 (88.3%)    5,559 of 5,961 (93.3%)
+   ======  ========  =========  ============  ========================  ========================
+
+Functional endpoints are those other than the scan data inputs of the
+flops and the scan outputs, and the counts are of ``cnr_engine_150`` and
+``cnr_top_150``. In an engine, the 452 endpoints that fall short are in the
+butterfly (its multipliers, result, pass-through and operand registers),
+the coefficient generators, the ``store_data`` port registers, the register
+file (18 entry bits and 11 entry clock gates) and one read-address
+register. At the top, the 402 that fall short are the 256 bank read
+registers, 100 registers of the dechirp's multiplier, generator and phase,
+and 46 in the output unit, the bank switch, the input ring and the input
+port.
+
+A metal-only change at 150 MHz can therefore take a path to any other
+endpoint, whichever cluster it uses. A change on a path that ends at one of
+the short endpoints needs a cluster nearer than the farthest, and the
+distance limits of the ECO stage (170 um, 260 um) do not assure it. Its
+timing decides, so such a change counts as metal-only at 150 MHz only once
+``cnr_engine_150`` or ``cnr_top_150`` passes on the changed layout.
+
+Clock tree at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off holds the clock slew at every register's clock pin to 150 ps at
+the typical corner, and the registers on port paths to 0.3 ns of their mean
+arrival in an engine and 0.5 ns at the top. The clock-tree check holds the
+skew to 0.6 ns. None of these limits changes with the grade, and at
+6.666 ns the 150 ps slew is 2.3% of the period. The tree is the same at
+both grades, so the figures of the two grades' runs are equal.
+
+.. table:: Clock tree at both grades, run T35
+
+   ================================================  ==============  ==============
+   Figure                                            Engine          Top
+   ================================================  ==============  ==============
+   Clock slew at the register pins, typical          83.7 ps         98.2 ps
+   Mean arrival at the registers, slow               1.390 ns        2.254 ns
+   Mean arrival at the registers, typical            0.877 ns        1.411 ns
+   Mean arrival at the registers, fast               0.585 ns        0.942 ns
+   Skew among the registers, sign-off                0.202 ns        0.128 ns
+   Port registers about the mean, slow               0.080 ns        0.062 ns
+   Skew by the clock-tree check, slow                0.188 ns        0.131 ns
+   ================================================  ==============  ==============
+
+The engine's column is that of ``cnr_engine`` and ``cnr_engine_150``, the
+top's that of ``cnr_top`` and ``cnr_top_150``, except the last row, which is
+the clock-tree check's on the same layouts. The engine's arrivals count
+from its own ``clk`` pin, the top's from the block's.
+
+Static IR drop at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The shares of Static IR drop stay 1.0% in an engine and 2.0% at the top.
+The drop grows with the current, which rises with the frequency.
+
+.. table:: Static drop at both grades, run T35
+
+   ============  =======================  =======================  =====
+   Level         130 MHz                  150 MHz                  Share
+   ============  =======================  =======================  =====
+   Engine        0.076% (0.92 mV)         0.088% (1.06 mV)         1.0%
+   Top           0.402% (4.82 mV)         0.463% (5.56 mV)         2.0%
+   Both, VSS     0.473% (5.67 mV)         0.545% (6.54 mV)         3.0%
+   ============  =======================  =======================  =====
+
+The level rows are the worst rail of each level (``cnr_engine``,
+``cnr_engine_150``, ``cnr_top``, ``cnr_top_150``), VDD in the engine and
+VSS at the top. The last row adds the two levels' VSS drops, the larger
+sum of a rail. Both levels stay far inside their shares at 150 MHz.
 
 Power
 -----

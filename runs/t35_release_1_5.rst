@@ -91,7 +91,7 @@ grades with their check and its nine self-test cases passed. The run took
 85 minutes on 8 threads.
 
 T36: the top's DRC with the kit's extra rules ran 862 rules in 30 minutes
-and found no marker. The strict antenna deck found no marker in 45 minutes.
+and gave 0 violations. The strict antenna deck found no marker in 45 minutes.
 
 T37: ``signoff run --release`` passed at the engine (29 checks) and at the
 top (31 checks) in both grades, the record check included.
