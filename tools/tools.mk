@@ -16,9 +16,13 @@ endef
 # for the log. One session a stage, which stops at the first error.
 define layout
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
-	$(call stage_env,$(1)) $(3) laypnr -no_splash -threads $(THREADS) -exit $(2) \
-	2>&1 | tee $(BUILD_ROOT)/$(1)/logs/$(basename $(notdir $(2)))$(4).log
+	$(call layout_command,$(1),$(2),$(3),$(4))
 endef
+
+# Layout session as one shell command, for a recipe line that runs several
+# $(1) to $(4) as for layout. The level's log folder must exist.
+layout_command = $(call stage_env,$(1)) $(3) laypnr -no_splash -threads $(THREADS) -exit $(2) \
+	2>&1 | tee $(BUILD_ROOT)/$(1)/logs/$(basename $(notdir $(2)))$(4).log
 
 # Equivalence of a stage's netlist with the RTL
 # $(1) is the level and $(2) the stage. The checker refuses paths through the
