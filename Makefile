@@ -102,7 +102,8 @@ LATE_SCRIPTS := flow/common/cts.tcl flow/common/route.tcl flow/common/eco.tcl fl
 	flow/common/macro_clock.tcl flow/common/antenna_guard.tcl flow/common/antenna_repair.tcl \
 	flow/common/wire_rc.tcl flow/common/decap.tcl flow/common/decap_cells.tcl
 ECO_SCRIPTS := flow/common/functional_eco.tcl flow/common/cell_eco.tcl flow/common/metal_eco.tcl
-COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/common/*.tcl))
+ANALYSIS_SCRIPTS := $(wildcard flow/common/em_*.tcl flow/common/handoff_*.tcl)
+COMMON_FLOW := $(filter-out $(VIEW_SCRIPTS) $(LATE_SCRIPTS) $(ECO_SCRIPTS) $(ANALYSIS_SCRIPTS),$(wildcard flow/common/*.tcl))
 stage_inputs = flow/$$*/$(1).tcl $$(wildcard flow/$$*/settings.* flow/$$*/pins.tcl flow/$$*/pin_places.tcl) $(COMMON_FLOW) constraints/$$*.sdc $$(MACRO_FILES_$$*) FORCE
 late_inputs = $(LATE_SCRIPTS) $$(wildcard flow/$$*/settings.*) $(COMMON_FLOW) constraints/$$*.sdc constraints/reference_register.tcl \
 	$$(MACRO_FILES_$$*) FORCE
@@ -512,6 +513,8 @@ signoff:
 		$(MAKE) --no-print-directory compare-hier-timing GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory power-measures GRADE=130 || status=1; \
+	$(MAKE) --no-print-directory em || status=1; \
+	$(MAKE) --no-print-directory em-self-test GRADE=150 || status=1; \
 	python3 scripts/flow_gate.py --levels cnr_engine cnr_top || status=1; \
 	python3 scripts/check_floorplan.py --level cnr_engine $(BUILD_ROOT)/cnr_engine/eco.def || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_ROOT)/cnr_top/eco.def || status=1; \
@@ -541,3 +544,99 @@ supply-current: $(SUPPLY_ABSTRACTS)
 
 supply-current-self-test:
 	python3 scripts/supply_current.py --self-test
+
+# Electromigration of the supply grids and of the clock and signal nets
+# Each grade reads the layouts and the sign-off runs of that grade, with
+# their parasitics and the workload's activity. OpenROAD gives each
+# instance's power, because the layout tool's own power fell short of
+# sign-off's on the same inputs, as the tools' notes record. An engine's grid is fed
+# where the top's via arrays land on its pins, once for each engine, and the
+# top gives each engine the power of the engine's own analysis. Every corner
+# is recorded and the fast one is judged. The nets are screened with the
+# largest of the sign-off run's capacitances, at the fast corner's supply.
+EM_DIR ?= $(BUILD_ROOT)/em
+EM_CORNERS ?= typ fast
+EM_LIMITS := constraints/em_limits.csv
+EM_GRADE_DIR = $(EM_DIR)/$(GRADE)
+EM_RUN_cnr_engine ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_engine)
+EM_RUN_cnr_top ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_top)
+EM_SPEF_typ := typ_1p20V_25C
+EM_SPEF_fast := fast_1p32V_m40C
+EM_NETS_SPEF := slow_1p08V_125C
+MACRO_LIBS_TYP_cnr_top := $(SRAM_LIBS_TYP) $(ENGINE_VIEWS)/cnr_engine_typ.lib
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Power of each instance of a level at a corner
+# $(1) is the level and $(2) the corner. $(3) names another activity file,
+# and $(4) another output folder.
+em_power = $(call stage_env,$(1)) CNR_GRADE=$(GRADE) EM_CORNER=$(2) EM_DEF=$(BUILD_ROOT)/$(1)/eco.def \
+	EM_SPEF=$(EM_RUN_$(1))/parasitics/$(EM_SPEF_$(2)).spef EM_ACTIVITY=$(or $(3),$(EM_RUN_$(1))/activity/activity.tcl) \
+	EM_OUT=$(or $(4),$(EM_GRADE_DIR)/$(1)_power_$(2)) openroad -no_splash -threads $(THREADS) -exit flow/common/em_power.tcl \
+	2>&1 | tee $(or $(4),$(EM_GRADE_DIR)/$(1)_power_$(2)).log
+
+# Screen of a level's nets
+# $(1) is the level and $(2) more options.
+em_nets = python3 scripts/em_nets.py --level $(1) --def $(BUILD_ROOT)/$(1)/eco.def \
+	--spef $(EM_RUN_$(1))/parasitics/$(EM_NETS_SPEF).spef --activity $(EM_RUN_$(1))/activity/activity.tcl \
+	--lef $(TECH_LEF) --limits $(EM_LIMITS) --volts 1.32 --mhz $(GRADE) $(2)
+
+em_feeds = $(shell tail -n +2 $(EM_DIR)/feeds/engines.csv 2>/dev/null | cut -d, -f2)
+em_runs_of = cnr_top_$(1)=$(EM_GRADE_DIR)/cnr_top_grid_$(1) \
+	$(foreach feeds,$(em_feeds),cnr_engine_$(feeds)_$(1)=$(EM_GRADE_DIR)/cnr_engine_$(feeds)_grid_$(1))
+em_grid_runs = $(foreach corner,$(EM_CORNERS),$(addprefix $(if $(filter fast,$(corner)),--run,--record) ,$(call em_runs_of,$(corner))))
+
+.PHONY: em em-grade em-feeds em-self-test
+em:
+	@status=0; \
+	for grade in 130 150; do \
+		$(MAKE) --no-print-directory em-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+em-feeds:
+	@mkdir -p $(EM_DIR)/feeds
+	$(call layout,cnr_top,flow/common/em_feeds.tcl,EM_FEEDS_DIR=$(EM_DIR)/feeds,_em)
+
+# Grids first, engines before the top, then the nets
+em_engine_grids = tail -n +2 $(EM_DIR)/feeds/engines.csv | while IFS=, read -r instance feeds; do \
+		$(call layout_command,cnr_engine,flow/common/em_grid.tcl,EM_CORNER=$(1) \
+			EM_POWER=$(EM_GRADE_DIR)/cnr_engine_power_$(1)/instances.csv EM_FEEDS=$(EM_DIR)/feeds/$$feeds \
+			EM_OUT=$(EM_GRADE_DIR)/cnr_engine_$${feeds}_grid_$(1),_em_$(GRADE)_$${feeds}_$(1)) || exit 1; \
+	done
+em_engine_power = awk -F, 'NR == FNR { if (FNR > 1) total += $$2; next } FNR == 1 { print "instance,watts"; next } \
+	{ printf "%s,%.12g\n", $$1, total }' $(EM_GRADE_DIR)/cnr_engine_power_$(1)/instances.csv $(EM_DIR)/feeds/engines.csv \
+	> $(EM_GRADE_DIR)/engines_$(1).csv
+em_top_grid = $(call layout_command,cnr_top,flow/common/em_grid.tcl,EM_CORNER=$(1) \
+	EM_POWER=$(EM_GRADE_DIR)/cnr_top_power_$(1)/instances.csv EM_MACRO_POWER=$(EM_GRADE_DIR)/engines_$(1).csv \
+	EM_OUT=$(EM_GRADE_DIR)/cnr_top_grid_$(1),_em_$(GRADE)_$(1))
+
+em-grade: em-feeds
+	@rm -rf $(EM_GRADE_DIR) && mkdir -p $(EM_GRADE_DIR)/logs $(BUILD_ROOT)/cnr_engine/logs $(BUILD_ROOT)/cnr_top/logs
+	@status=0; \
+	$(foreach corner,$(EM_CORNERS),$(call em_power,cnr_engine,$(corner)) || exit 1; \
+		$(call em_power,cnr_top,$(corner)) || exit 1; \
+		$(call em_engine_grids,$(corner)) || exit 1; \
+		$(call em_engine_power,$(corner)) || exit 1; \
+		$(call em_top_grid,$(corner)) || exit 1;) \
+	python3 scripts/em_grid.py $(em_grid_runs) --limits $(EM_LIMITS) --out $(EM_GRADE_DIR)/grid.txt || status=1; \
+	$(foreach level,$(LEVELS),$(call em_nets,$(level),--out $(EM_GRADE_DIR)/$(level)_nets) || status=1; \
+		$(call em_nets,$(level),--activity-bound --out $(EM_GRADE_DIR)/$(level)_nets_bound) || status=1;) \
+	exit $$status
+
+# See each analysis fail on bad inputs, after a grade's analysis has run
+# The grid check takes that grade's judged analyses, and the screen the
+# top's nets.
+EM_SELF_TEST := $(EM_GRADE_DIR)/self_test
+em-self-test:
+	@rm -rf $(EM_SELF_TEST) && mkdir -p $(EM_SELF_TEST)
+	@if $(call em_power,cnr_engine,fast,$(EM_SELF_TEST)/no_activity.tcl,$(EM_SELF_TEST)/no_activity); then \
+		echo "self-test: FAIL, the power ran without an activity file"; exit 1; \
+	elif grep -q "no activity file" $(EM_SELF_TEST)/no_activity.log; then \
+		echo "self-test: the power failed as it must without an activity file"; \
+	else \
+		echo "self-test: FAIL, the power failed on another error"; exit 1; \
+	fi
+	python3 scripts/em_grid.py --self-test $(addprefix --run ,$(call em_runs_of,fast)) --limits $(EM_LIMITS) \
+		--work $(EM_SELF_TEST)/grid
+	$(call em_nets,cnr_top,--self-test --work $(EM_SELF_TEST)/nets)
+

@@ -60,6 +60,15 @@ step gds bash -c 'make LEVEL=cnr_engine gds views && make LEVEL=cnr_top gds'
 step flow_gate python3 scripts/flow_gate.py
 step flow_gate_self_test python3 scripts/flow_gate.py --self-test
 
+# Workload power of each level at 150 MHz, beside the steps below
+# Its parasitics and activity feed the electromigration analysis.
+signoff run signoff/cnr_engine_150.toml --only power --out build/signoff/cnr_engine_150.power \
+    > "$log_dir/power_engine.log" 2>&1 &
+power_engine=$!
+signoff run signoff/cnr_top_150.toml --only power --out build/signoff/cnr_top_150.power \
+    > "$log_dir/power_top.log" 2>&1 &
+power_top=$!
+
 # Supply current per pin shape of run T35 against the integration notes
 step supply_current make supply-current
 step supply_current_self_test make supply-current-self-test
@@ -90,6 +99,21 @@ step hier_timing_150 make compare-hier-timing GRADE=150 $flat_runs
 step hier_timing_self_test make compare-hier-timing-self-test $flat_runs
 step scan_engine make LEVEL=cnr_engine scan-sim
 step scan_top make LEVEL=cnr_top scan-sim
+
+# Electromigration at 150 MHz, judged at the fast corner, from the power runs
+power_runs() {
+    local status=0
+    wait "$power_engine" || status=1
+    wait "$power_top" || status=1
+    cat "$log_dir/power_engine.log" "$log_dir/power_top.log"
+    tail -n 1 "$log_dir/power_engine.log" | grep -q "^SIGNOFF PARTIAL" || status=1
+    tail -n 1 "$log_dir/power_top.log" | grep -q "^SIGNOFF PARTIAL" || status=1
+    return $status
+}
+em_runs="EM_CORNERS=fast EM_RUN_cnr_engine=build/signoff/cnr_engine_150.power EM_RUN_cnr_top=build/signoff/cnr_top_150.power"
+step power_150 power_runs
+step em_150 make em-grade GRADE=150 $em_runs
+step em_self_test make em-self-test GRADE=150 $em_runs
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
