@@ -7,7 +7,8 @@
 # (cnr_top_func_130.sdc, cnr_top_func_150.sdc), and the shift constraints
 # serve both, because shift runs at 40 ns in either grade. One Liberty view
 # a corner serves both grades, as its stage checks. Every view names the
-# registers after the RTL, without the tags of synthesis.
+# registers after the RTL, without the tags of synthesis, and a register map
+# of each level pairs those names with the ones that sign-off reads.
 # HANDOFF_BUILD_cnr_top names another build of the top, such as a metal-only
 # ECO's, whose views are then handed off.
 # Every stamp's name starts with handoff_, so that no stage rule of the
@@ -20,7 +21,8 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_GRADES := 130 150
 HANDOFF_SDCS := $(HANDOFF_GRADES:%=func_%) shift
 HANDOFF_STAGES := $(HANDOFF)/cnr_top.gds $(HANDOFF)/cnr_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/cnr_top_%.lib) \
-	$(HANDOFF)/cnr_top.v $(LEVELS:%=$(HANDOFF)/%_slow.spef) $(HANDOFF_SDCS:%=$(HANDOFF)/cnr_top_%.sdc)
+	$(HANDOFF)/cnr_top.v $(LEVELS:%=$(HANDOFF)/%_slow.spef) $(HANDOFF_SDCS:%=$(HANDOFF)/cnr_top_%.sdc) \
+	$(LEVELS:%=$(HANDOFF)/%_registers.tsv)
 
 .PHONY: handoff
 handoff: $(HANDOFF_STAGES)
@@ -34,7 +36,8 @@ HANDOFF_ENGINE_VIEWS := $(ENGINE_VIEW_FILES) $(ENGINE_VIEW_FILES_130)
 
 # Netlist, DEF and parasitics of each level, with its registers renamed
 handoff_parasitics = $(HANDOFF)/$(1)_slow.spef $(HANDOFF)/$(1)_fast.spef $(HANDOFF)/work/$(1)_netlist.v \
-	$(HANDOFF)/work/$(1).odb $(HANDOFF)/work/$(1).def $(HANDOFF)/work/$(1)_names.tsv
+	$(HANDOFF)/work/$(1).odb $(HANDOFF)/work/$(1).def $(HANDOFF)/work/$(1)_names.tsv \
+	$(HANDOFF)/work/$(1)_register_names.tsv
 $(HANDOFF_STAMPS)/handoff_%_parasitics.sum: $(BUILD_ROOT)/$$(call build_of,$$*)/eco.odb flow/common/handoff_parasitics.tcl \
 	$$(MACRO_FILES_$$*) FORCE
 	$(call stamp,$(call handoff_parasitics,$*))
@@ -89,6 +92,14 @@ $(HANDOFF)/%.v: $(HANDOFF_STAMPS)/handoff_%_netlist.sum
 	cat $(handoff_netlists) > $@
 	$(call finish,$<,$@)
 
+# Register map of each level, written with its renamed netlist
+$(HANDOFF_STAMPS)/handoff_%_registers.sum: $(HANDOFF)/%_slow.spef FORCE
+	$(call stamp,$(HANDOFF)/$*_registers.tsv,$(HANDOFF)/work/$*_register_names.tsv)
+$(HANDOFF)/%_registers.tsv: $(HANDOFF_STAMPS)/handoff_%_registers.sum
+	$(call unfinish,$<,$@)
+	cp $(HANDOFF)/work/$*_register_names.tsv $@
+	$(call finish,$<,$@)
+
 # Liberty of the top at one corner, from that corner's parasitics alone
 # A model is written at each grade, with that grade's constraints and engine
 # views. No arc of a model holds the clock period, so the build grade's
@@ -135,9 +146,17 @@ $(HANDOFF)/cnr_top_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.sum
 # views are read in a trial chip and compared with it, and the grade's
 # functional constraints are read on the hand-off netlist. The shift
 # constraints are read once. Every step reads the renamed database.
+# The register map of each level is held to the hand-off netlist and to the
+# level's eco.v, the netlist of the routed database that sign-off reads. make
+# signoff writes eco.v before it runs this check, and make check-netlists
+# writes it alone.
 VIEW_CHECK_DIR := $(BUILD_ROOT)/checks/views
 VIEW_CHECK_CASES := pin_layer top_metal setup_shift run_on_number missing_view unknown_attribute sdc_source sdc_grade \
 	sdc_reference
+REGISTER_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(ENGINE_VIEWS)/cnr_engine_slow.lib
+register_map_check = python3 scripts/check_register_map.py --level $(1) --map $(HANDOFF)/$(1)_registers.tsv \
+	--handoff-netlist $(HANDOFF)/cnr_top.v --signoff-netlist $(BUILD_ROOT)/$(call build_of,$(1))/eco.v \
+	$(addprefix --liberty ,$(REGISTER_LIBS)) $(2)
 view_env = $(call handoff_grade_env,$(1)) CHECK_TABLES=$(VIEW_CHECK_DIR)/$(1) CHECK_DB=$(HANDOFF)/work/cnr_top.odb
 grade_view_checks = for corner in $(HANDOFF_CORNERS); do \
 		$(call view_check,block,$(HANDOFF),$(VIEW_CHECK_DIR)/$(1),$(call view_env,$(1)) CORNERS=$$corner,block_$$corner) \
@@ -154,6 +173,8 @@ check-views: $(HANDOFF_STAGES)
 	$(foreach grade,$(HANDOFF_GRADES),$(call grade_view_checks,$(grade))) \
 	$(call view_check,sdc,$(HANDOFF),$(VIEW_CHECK_DIR)/sdc_shift,$(call view_env,$(BUILD_GRADE)) CHECK_MODE=shift,sdc_shift) \
 	|| status=1; \
+	$(foreach level,$(LEVELS),$(call register_map_check,$(level)) 2>&1 | tee $(VIEW_CHECK_DIR)/registers_$(level).log \
+	|| status=1;) \
 	exit $$status
 
 # See each step fail on each doctored copy of the views, after the views as
@@ -174,5 +195,7 @@ check-views-self-test: check-views
 			echo "self-test: FAIL, case $$name failed on another item"; status=1; \
 		fi; \
 	done; \
+	$(foreach level,$(LEVELS),echo "self-test: register map of $(level)"; \
+	$(call register_map_check,$(level),--self-test --work $(VIEW_CHECK_DIR)/self_test/registers_$(level)) || status=1;) \
 	echo "self-test: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), $(words $(VIEW_CHECK_CASES)) cases"; \
 	exit $$status
