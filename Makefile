@@ -553,7 +553,9 @@ supply-current-self-test:
 # where the top's via arrays land on its pins, once for each engine, and the
 # top gives each engine the power of the engine's own analysis. Every corner
 # is recorded and the fast one is judged. The nets are screened with the
-# largest of the sign-off run's capacitances, at the fast corner's supply.
+# largest of the sign-off run's capacitances, at the fast corner's supply,
+# once with the workload's activity and once with a rising edge a cycle on
+# every net, which bounds scan shift and any other workload.
 EM_DIR ?= $(BUILD_ROOT)/em
 EM_CORNERS ?= typ fast
 EM_LIMITS := constraints/em_limits.csv
@@ -577,8 +579,9 @@ em_power = $(call stage_env,$(1)) CNR_GRADE=$(GRADE) EM_CORNER=$(2) EM_DEF=$(BUI
 # Screen of a level's nets
 # $(1) is the level and $(2) more options.
 em_nets = python3 scripts/em_nets.py --level $(1) --def $(BUILD_ROOT)/$(1)/eco.def \
-	--spef $(EM_RUN_$(1))/parasitics/$(EM_NETS_SPEF).spef --activity $(EM_RUN_$(1))/activity/activity.tcl \
-	--lef $(TECH_LEF) --limits $(EM_LIMITS) --volts 1.32 --mhz $(GRADE) $(2)
+	--spef $(EM_RUN_$(1))/parasitics/$(EM_NETS_SPEF).spef --lef $(TECH_LEF) --limits $(EM_LIMITS) --volts 1.32 \
+	--mhz $(GRADE) $(2)
+em_activity = --activity $(EM_RUN_$(1))/activity/activity.tcl
 
 em_feeds = $(shell tail -n +2 $(EM_DIR)/feeds/engines.csv 2>/dev/null | cut -d, -f2)
 em_runs_of = cnr_top_$(1)=$(EM_GRADE_DIR)/cnr_top_grid_$(1) \
@@ -619,7 +622,8 @@ em-grade: em-feeds
 		$(call em_engine_power,$(corner)) || exit 1; \
 		$(call em_top_grid,$(corner)) || exit 1;) \
 	python3 scripts/em_grid.py $(em_grid_runs) --limits $(EM_LIMITS) --out $(EM_GRADE_DIR)/grid.txt || status=1; \
-	$(foreach level,$(LEVELS),$(call em_nets,$(level),--out $(EM_GRADE_DIR)/$(level)_nets) || status=1; \
+	$(foreach level,$(LEVELS),$(call em_nets,$(level),$(call em_activity,$(level)) --out $(EM_GRADE_DIR)/$(level)_nets) \
+		|| status=1; \
 		$(call em_nets,$(level),--activity-bound --out $(EM_GRADE_DIR)/$(level)_nets_bound) || status=1;) \
 	exit $$status
 
@@ -638,5 +642,5 @@ em-self-test:
 	fi
 	python3 scripts/em_grid.py --self-test $(addprefix --run ,$(call em_runs_of,fast)) --limits $(EM_LIMITS) \
 		--work $(EM_SELF_TEST)/grid
-	$(call em_nets,cnr_top,--self-test --work $(EM_SELF_TEST)/nets)
+	$(call em_nets,cnr_top,$(call em_activity,cnr_top) --self-test --work $(EM_SELF_TEST)/nets)
 
