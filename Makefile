@@ -547,12 +547,13 @@ supply-current-self-test:
 
 # Electromigration of the supply grids and of the clock and signal nets
 # Each grade reads the layouts and the sign-off runs of that grade, with
-# their parasitics and the workload's activity. OpenROAD gives each
-# instance's power, because the layout tool's own power fell short of
-# sign-off's on the same inputs, as the tools' notes record. An engine's grid is fed
-# where the top's via arrays land on its pins, once for each engine, and the
-# top gives each engine the power of the engine's own analysis. Every corner
-# is recorded and the fast one is judged. The nets are screened with the
+# their parasitics and the workload's activity, which EM_PARASITICS_LEVEL
+# and EM_RUN_LEVEL can take from other runs. OpenROAD gives each instance's
+# power, because the layout tool's own power fell short of sign-off's on the
+# same inputs, as the tools' notes record. An engine's grid is fed where the
+# top's via arrays land on its pins, once for each engine, and the top gives
+# each engine the power of the engine's own analysis. Every corner is
+# recorded and the fast one is judged. The nets are screened with the
 # largest of the sign-off run's capacitances, at the fast corner's supply,
 # once with the workload's activity and once with a rising edge a cycle on
 # every net, which bounds scan shift and any other workload.
@@ -562,6 +563,8 @@ EM_LIMITS := constraints/em_limits.csv
 EM_GRADE_DIR = $(EM_DIR)/$(GRADE)
 EM_RUN_cnr_engine ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_engine)
 EM_RUN_cnr_top ?= $(BUILD_ROOT)/signoff/$(call grade_config,cnr_top)
+EM_PARASITICS_cnr_engine ?= $(EM_RUN_cnr_engine)/parasitics
+EM_PARASITICS_cnr_top ?= $(EM_RUN_cnr_top)/parasitics
 EM_SPEF_typ := typ_1p20V_25C
 EM_SPEF_fast := fast_1p32V_m40C
 EM_NETS_SPEF := slow_1p08V_125C
@@ -572,14 +575,14 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # $(1) is the level and $(2) the corner. $(3) names another activity file,
 # and $(4) another output folder.
 em_power = $(call stage_env,$(1)) CNR_GRADE=$(GRADE) EM_CORNER=$(2) EM_DEF=$(BUILD_ROOT)/$(1)/eco.def \
-	EM_SPEF=$(EM_RUN_$(1))/parasitics/$(EM_SPEF_$(2)).spef EM_ACTIVITY=$(or $(3),$(EM_RUN_$(1))/activity/activity.tcl) \
+	EM_SPEF=$(EM_PARASITICS_$(1))/$(EM_SPEF_$(2)).spef EM_ACTIVITY=$(or $(3),$(EM_RUN_$(1))/activity/activity.tcl) \
 	EM_OUT=$(or $(4),$(EM_GRADE_DIR)/$(1)_power_$(2)) openroad -no_splash -threads $(THREADS) -exit flow/common/em_power.tcl \
 	2>&1 | tee $(or $(4),$(EM_GRADE_DIR)/$(1)_power_$(2)).log
 
 # Screen of a level's nets
 # $(1) is the level and $(2) more options.
 em_nets = python3 scripts/em_nets.py --level $(1) --def $(BUILD_ROOT)/$(1)/eco.def \
-	--spef $(EM_RUN_$(1))/parasitics/$(EM_NETS_SPEF).spef --lef $(TECH_LEF) --limits $(EM_LIMITS) --volts 1.32 \
+	--spef $(EM_PARASITICS_$(1))/$(EM_NETS_SPEF).spef --lef $(TECH_LEF) --limits $(EM_LIMITS) --volts 1.32 \
 	--mhz $(GRADE) $(2)
 em_activity = --activity $(EM_RUN_$(1))/activity/activity.tcl
 

@@ -100,7 +100,8 @@ step hier_timing_self_test make compare-hier-timing-self-test $flat_runs
 step scan_engine make LEVEL=cnr_engine scan-sim
 step scan_top make LEVEL=cnr_top scan-sim
 
-# Electromigration at 150 MHz, judged at the fast corner, from the power runs
+# Electromigration at 150 MHz, judged at the fast corner, from the power and
+# parasitics runs
 power_runs() {
     local status=0
     wait "$power_engine" || status=1
@@ -110,7 +111,9 @@ power_runs() {
     tail -n 1 "$log_dir/power_top.log" | grep -q "^SIGNOFF PARTIAL" || status=1
     return $status
 }
-em_runs="EM_CORNERS=fast EM_RUN_cnr_engine=build/signoff/cnr_engine_150.power EM_RUN_cnr_top=build/signoff/cnr_top_150.power"
+em_runs="EM_CORNERS=fast EM_RUN_cnr_engine=build/signoff/cnr_engine_150.power EM_RUN_cnr_top=build/signoff/cnr_top_150.power
+    EM_PARASITICS_cnr_engine=build/signoff/cnr_engine.parasitics/parasitics
+    EM_PARASITICS_cnr_top=build/signoff/cnr_top.parasitics/parasitics"
 step power_150 power_runs
 step em_150 make em-grade GRADE=150 $em_runs
 step em_self_test make em-self-test GRADE=150 $em_runs

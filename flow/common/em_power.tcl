@@ -1,5 +1,8 @@
 # Instance power on the workload
 
+# Fail early without the workload's activity
+if {![file readable $::env(EM_ACTIVITY)]} { error "em_power: no activity file $::env(EM_ACTIVITY)" }
+
 # Read the layout ahead of the cells' Liberty, which needs a design
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform_lef/sg13g2_tech.lef
@@ -23,7 +26,6 @@ set_cmd_units -time ns
 # Each data line gives a pin or port, its transitions a second and the
 # fraction of time at 1. The lines of Tcl that close the file are left out,
 # and any other line fails the run.
-if {![file readable $::env(EM_ACTIVITY)]} { error "em_power: no activity file $::env(EM_ACTIVITY)" }
 set activity [dict create]
 set stream [open $::env(EM_ACTIVITY)]
 set tail 0
