@@ -632,7 +632,8 @@ em-grade: em-feeds
 
 # See each analysis fail on bad inputs, after a grade's analysis has run
 # The grid check takes that grade's judged analyses, and the screen the
-# top's nets.
+# engine's nets, whose worst net goes over its limit with the limits cut to
+# a tenth.
 EM_SELF_TEST := $(EM_GRADE_DIR)/self_test
 em-self-test:
 	@rm -rf $(EM_SELF_TEST) && mkdir -p $(EM_SELF_TEST)
@@ -645,5 +646,5 @@ em-self-test:
 	fi
 	python3 scripts/em_grid.py --self-test $(addprefix --run ,$(call em_runs_of,fast)) --limits $(EM_LIMITS) \
 		--work $(EM_SELF_TEST)/grid
-	$(call em_nets,cnr_top,$(call em_activity,cnr_top) --self-test --work $(EM_SELF_TEST)/nets)
+	$(call em_nets,cnr_engine,$(call em_activity,cnr_engine) --self-test --work $(EM_SELF_TEST)/nets)
 
