@@ -146,14 +146,14 @@ own budgets and with the hierarchical session's budget reference.
 
 .. table:: Engine crossings, func mode, slack in ns (run T15)
 
-   ======  ==================  ============  =====  ==================
-   Check   Crossing            Hierarchical  Flat   Flat, same budgets
-   ======  ==================  ============  =====  ==================
+   ======  ==================  ============  ======  ==================
+   Check   Crossing            Hierarchical  Flat    Flat, same budgets
+   ======  ==================  ============  ======  ==================
    Setup   into the engines    +2.305        +2.309  +2.309
    Setup   out of the engines  +2.006        +2.033  +2.033
    Hold    into the engines    +0.132        +0.088  +0.151
    Hold    out of the engines  +0.102        +0.107  +0.107
-   ======  ==================  ============  =====  ==================
+   ======  ==================  ============  ======  ==================
 
 Pin by pin with the same budgets, flat less hierarchical is +0.003 to
 +0.028 ns for hold, so the views overstate no pin's hold, and -0.023 to
