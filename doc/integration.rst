@@ -12,8 +12,11 @@ port behaviour is specified in Baryte-CNR interface. The sizes are derived in
 Baryte-CNR specification, Sizes and margins, and for 150 MHz in Baryte-CNR
 specification, 150 MHz grade.
 
-These notes describe release 1.5. It lays out both levels again at 150 MHz
-from the RTL of release 1.4, which the sources now hold. The RTL of both
+These notes describe release 1.6. It is the layout of release 1.5,
+analysed for electromigration at both levels and both grades (see
+Electromigration), and it hands off a register map of each level (see
+Register map). Release 1.5 laid out both levels again at 150 MHz from the
+RTL of release 1.4, which the sources now hold. The RTL of both
 levels, with the engines inside the top as well, is proved equal to that of
 release 1.4, and the function at the ports is unchanged (see Start-up and
 Reset). The same layout is signed off at 130 MHz and at 150 MHz. Its outline,
@@ -28,7 +31,12 @@ test, the scan simulation of both levels, the project checks at both grades
 and the hand-off views with their checks passed in the same run. On the same
 layouts, run T37 passed the release bars in all four configurations. In run
 T36 the DRC of the top with the kit's extra rules gave no violation, and the
-strict antenna deck gave no marker.
+strict antenna deck gave no marker. Run T39 built release 1.6 from a clean
+checkout, with the same routed databases, GDS and hand-off views as T35 and
+the same recorded figures, and gave SIGNOFF PASS in all four configurations
+with every project check and the electromigration analysis. Run T40 passed
+the release bars on its layouts. The figures of T35 therefore hold for
+release 1.6.
 
 Each figure below names the run that it comes from, and the runs table of Runs
 lists these runs. A figure comes from the reports of the sign-off command in
@@ -160,6 +168,203 @@ limits of the two levels add up to the whole 3%, and that share holds only
 while the block's drop stays near these figures. A later run that uses more of
 a level's limit takes the difference from the chip's share. The figures of
 both levels are estimates (see Estimates).
+
+Electromigration
+----------------
+
+The supply grids and every routed clock and signal net of both levels were
+analysed for electromigration at both grades in run T39. Every wire piece,
+via array and net lies within the kit's DC current limits. The largest share
+of a limit is 27.1%, on the scan enable tree of the top with a rising edge in
+every cycle, and the largest in a supply grid is 25.6%, on a Metal1 rail of
+the top at 150 MHz. No fix was needed, and the layout is that of release 1.5.
+
+The limits below are those of the SG13G2 Process Specification, section
+Maximum Current Densities, for a lifetime of 11 years at 105 C. If your chip
+runs hotter than 105 C, derate them as that document says. Every margin
+below then shrinks by the same factor.
+
+.. table:: DC current limits
+
+   ================  ==============================================================
+   Layer             Limit
+   ================  ==============================================================
+   Metal1            1 mA/um of width, and 0.36 mA for a wire 0.16 to 0.36 um wide
+   Metal2 to Metal5  2 mA/um of width, and 0.6 mA for a wire 0.2 to 0.3 um wide
+   TopMetal1         15 mA/um of width
+   TopMetal2         16 mA/um of width
+   Contact           0.3 mA a cut
+   Via1 to Via4      0.4 mA a cut
+   TopVia1           1.4 mA a cut
+   TopVia2           10 mA a cut
+   ================  ==============================================================
+
+Supply grids
+^^^^^^^^^^^^
+
+Each instance draws its power on the workload of the grade's sign-off run,
+with that run's activity and parasitics, at the fast corner (1.32 V), which
+is the top of the supply range that the block is signed off in. The typical
+corner is recorded too. The instance powers come from OpenROAD with the
+kit's cell Liberty. At the typical corner they sum to 1% (top) and 2%
+(engine) more than the sign-off power of the same grade. The layout tool's
+own power was 14% lower than OpenROAD's on the same inputs (run T38), so it
+was not used. The layout tool's grid solver then gives the current of
+every wire piece and via. The top is fed at its 97 supply pins, and it
+carries each engine's power where the engine's straps take it. Each engine is
+solved on its own grid down to the cell rails, fed where the top's TopVia1
+arrays land on its Metal5 straps. The two engines are fed at different
+points, so the engine's grid is solved once with the feeds of each, and the
+tables give the worse of the two.
+
+A wire piece is judged at the width of the narrowest shape that holds it,
+which is a stripe, a rail, a via's metal or a macro's supply pin. A via array
+is judged a cut at a time. The currents of the solver's resistors in one
+array are summed and divided by its cuts, as if every cut took an equal
+share.
+
+.. table:: Power and current of the grid analysis (run T39)
+
+   ==============  =======  ======================  ======================
+   Level           Grade    Fast corner, 1.32 V     Typical corner, 1.20 V
+   ==============  =======  ======================  ======================
+   ``cnr_engine``  130 MHz  44.79 mW, 33.9 mA       36.80 mW, 30.7 mA
+   ``cnr_engine``  150 MHz  51.66 mW, 39.1 mA       42.46 mW, 35.4 mA
+   ``cnr_top``     130 MHz  121.06 mW, 91.7 mA      98.86 mW, 82.4 mA
+   ``cnr_top``     150 MHz  139.63 mW, 105.8 mA     114.04 mW, 95.0 mA
+   ==============  =======  ======================  ======================
+
+The top's figures include both engines. The tables below give the worst item
+of each layer at the fast corner, the worse of VDD and VSS, with the place of
+the worst at 150 MHz. No item of either level is over 80% of its limit at
+either grade or corner.
+
+.. table:: Worst items of the top's grid, fast corner (run T39)
+
+   ============  =============  ==========  =========  =========  =============  ==========================
+   Layer         Width or cuts  Limit (mA)  130 MHz    150 MHz    Ratio, 150     Worst at 150 MHz (um)
+   ============  =============  ==========  =========  =========  =============  ==========================
+   Metal1        0.44 um        0.440       0.0975 mA  0.1125 mA  25.6%          VDD rail (2175.67, 1266.30)
+   Metal4        2.00 um        4.000       0.2287 mA  0.2637 mA  6.6%           VSS (1549.62, 1308.64)
+   Metal5        4.00 um        8.000       1.2840 mA  1.4810 mA  18.5%          VDD, engine strap
+                                                                                 (2179.87, 1028.16)
+   TopMetal1     10.00 um       150.000     4.6900 mA  5.4090 mA  3.6%           VDD (2175.67, 1281.42)
+   Via1 to Via4  2 cuts         0.400       0.0250 mA  0.0288 mA  7.2%           VSS stack (1525.54, 22.68)
+   TopVia1       2 cuts         1.400       0.0250 mA  0.0288 mA  2.1%           VSS stack (1525.54, 22.68)
+   ============  =============  ==========  =========  =========  =============  ==========================
+
+.. table:: Worst items of an engine's grid, fast corner (run T39)
+
+   ============  =============  ==========  =========  =========  =============  ==========================
+   Layer         Width or cuts  Limit (mA)  130 MHz    150 MHz    Ratio, 150     Worst at 150 MHz (um)
+   ============  =============  ==========  =========  =========  =============  ==========================
+   Metal1        0.44 um        0.440       0.0241 mA  0.0278 mA  6.3%           VDD rail (589.68, 574.56)
+   Metal4        1.60 um        3.200       0.1238 mA  0.1428 mA  4.5%           VDD (640.08, 559.44)
+   Metal5        4.00 um        8.000       0.2616 mA  0.3018 mA  3.8%           VSS (513.89, 434.70)
+   Via1 to Via3  4 cuts         0.400       0.0135 mA  0.0154 mA  3.9%           VDD stack (388.08, 506.52)
+   Via4          24 cuts        0.400       0.0098 mA  0.0115 mA  2.9%           VSS (665.28, 540.54)
+   ============  =============  ==========  =========  =========  =============  ==========================
+
+The current and limit of a via are per cut. A via stack carries one current
+through each of its vias, so the rows of Via1 to Via4 (top) and Via1 to Via3
+(engine) hold the same figure for each. The engine's places are in its own
+coordinates. Neither grid has a wire on Metal2 or Metal3, nor the block a
+shape on TopMetal2.
+
+Clock and signal nets
+^^^^^^^^^^^^^^^^^^^^^
+
+The kit gives no RMS or peak current limit, so every routed net is screened
+with a one-direction bound, I = C x V x f x a, against the DC limit of its
+narrowest wire and of its smallest via. C is the net's total capacitance in
+the sign-off run's SPEF at the slow corner, the largest of the three. V is
+1.32 V and f the grade's clock. The factor a counts rising edges a cycle. It
+is 1 on clock nets and the workload's toggle rate on data nets, and a second
+screen takes 1 on every net, which bounds scan shift and any other workload.
+A net with a non-default rule is judged at its own width. On every net the
+binding element is a via of one cut on Via1, because no routed wire lies on
+Metal1.
+
+.. list-table:: Screen of the nets, worst ratio to the limit (run T39)
+   :header-rows: 1
+   :widths: 12 8 14 20 24 22
+
+   * - Level
+     - Grade
+     - Clock and data nets
+     - Worst clock net
+     - Worst data net, workload
+     - Worst net, a = 1
+   * - ``cnr_engine``
+     - 130 MHz
+     - 1,203 and 56,687
+     - ``clknet_0_clk``, 11.69%
+     - ``u_address.read_address[12]``, 2.08%
+     - ``scan_en_tree_3_0``, 11.72%
+   * - ``cnr_engine``
+     - 150 MHz
+     - 1,203 and 56,687
+     - ``clknet_0_clk``, 13.49%
+     - ``u_address.read_address[12]``, 2.40%
+     - ``scan_en_tree_3_0``, 13.53%
+   * - ``cnr_top``
+     - 130 MHz
+     - 582 and 20,078
+     - ``clknet_0__00830_``, 7.53%
+     - ``_04170_``, 2.01%
+     - ``scan_en_tree_3_0``, 23.48%
+   * - ``cnr_top``
+     - 150 MHz
+     - 582 and 20,078
+     - ``clknet_0__00830_``, 8.69%
+     - ``_04170_``, 2.32%
+     - ``scan_en_tree_3_0``, 27.09%
+
+No net of either level is over 80% of its limit at either grade.
+
+The engine's worst clock net is the root of its tree (272.4 fF, 0.0539 mA at
+150 MHz). The top's is the root below a clock gate (175.6 fF, 0.0348 mA). The
+scan enable tree's first net is the largest net of each level (273.3 fF in
+the engine, 547.3 fF at the top). The top's 257 unrouted nets of one pin are
+left out.
+
+This screen is a check against DC limits. It is pessimistic for current that
+reverses, as it does in every clock and signal wire, and it charges a net's
+whole current to its weakest via. No RMS or self-heating check was made. If
+your lifetime rules ask for either, run it on the block's GDS with the
+hand-off SPEF at your activity and temperature.
+
+Current at the supply pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table below divides each level's power on the workload of run T35 by
+the typical corner's 1.2 V, and that current by the supply pin shapes of
+the level's abstract, as if every shape took an equal share. The top's
+power includes both engines. An engine's shapes are its Metal5 straps,
+which the top's grid joins, so its rows concern the top's own grid and not
+your chip. ``make supply-current`` prints the table with
+``scripts/supply_current.py`` from the sign-off record in ``runs/`` and the
+hand-off abstracts, and CI checks that these notes hold it.
+
+.. table:: Average supply current on the workload (run T35)
+
+   ==============  =======  ==========  ============  =============================  =============================
+   Level           Grade    Power (mW)  Current (mA)  VDD pin shapes                 VSS pin shapes
+   ==============  =======  ==========  ============  =============================  =============================
+   ``cnr_top``     130 MHz  97.99       81.7          53 on TopMetal1, 1.54 mA each  44 on TopMetal1, 1.86 mA each
+   ``cnr_top``     150 MHz  113.03      94.2          53 on TopMetal1, 1.78 mA each  44 on TopMetal1, 2.14 mA each
+   ``cnr_engine``  130 MHz  36.04       30.0          19 on Metal5, 1.58 mA each     18 on Metal5, 1.67 mA each
+   ``cnr_engine``  150 MHz  41.57       34.6          19 on Metal5, 1.82 mA each     18 on Metal5, 1.92 mA each
+   ==============  =======  ==========  ============  =============================  =============================
+
+Connect each supply pin for at least the current per pin shape above, with
+margin for an uneven share among the pins.
+
+``make em`` runs both analyses at both grades after the sign-off runs of
+``make signoff``, and fails on any item over its limit. ``make em-self-test``
+sees each analysis fail on a limit table cut to a tenth, a missing activity
+file and an empty or unparsed report. CI runs both at 150 MHz, at the fast
+corner alone, on power runs of its own.
 
 Clock
 -----
@@ -719,7 +924,8 @@ that names a register of the block. The reference register of the budgets, for
 example, was
 ``u_bank_switch.load_lane_registers[0].held_entry[2]$_DFF_P_/CLK`` in releases
 1.3 and 1.4, and is ``u_bank_switch.returns[0].held_entry_reg[2]/CLK`` in
-release 1.5 (see Port budgets).
+release 1.5 (see Port budgets). The register map of each level pairs the two
+names of every register (see Register map).
 
 Release 1.5 keeps the outline, pins, pin order, pin shapes, obstructions and
 supplies of release 1.4 (``scripts/compare_views.py`` on the views of runs T27
@@ -730,7 +936,62 @@ pins, which follow the new wiring behind them. The functional constraints at
 except for the reference register. The constraints at 150 MHz, the GDS, the
 netlist, the SPEF and the Liberty are new. In run T35 the models of the two
 grades were equal at both corners, and ``make check-views`` passed at both
-grades.
+grades. The views of release 1.6 (run T39) equal those of release 1.5 but
+for the writers' date lines, and the register maps are new.
+
+Register map
+------------
+
+The hand-off views name every register after the RTL, while the block's own
+sign-off reports and proofs use the names that synthesis gave (see Views and
+corners). ``make handoff`` therefore writes a register map of each level
+beside the views, ``cnr_top_registers.tsv`` and ``cnr_engine_registers.tsv``.
+Each map gives both names of every register of its level, so that you can
+carry a register from a report of the block into the scripts of your chip, or
+back. Both netlists are written from the same routed database, so each
+register stands on one line.
+
+A register is an instance of a cell whose Liberty holds a flip-flop or a
+latch. The integrated clock gates (``sg13g2_slgcp_1``) are not listed,
+because they hold only the enable of their clock and keep their RTL instance
+names (``u_gate.u_cell``) in both netlists. The spare flops are listed. They
+were never named by synthesis, so both columns give the same name.
+
+The file begins with comment lines (``#``) that name the level and say that
+the file is generated, then a line with the column names. Each further line
+holds one register, with the fields separated by tabs and sorted by hand-off
+name. A name is given without the backslash and closing space that make it an
+escaped identifier in Verilog.
+
+.. table:: Columns of the register map
+
+   ================  ======================================  ==================================================
+   Column            Contents                                Example
+   ================  ======================================  ==================================================
+   ``handoff_name``  Instance name in ``cnr_top.v``          ``u_bank_switch.returns[0].held_entry_reg[2]``
+   ``signoff_name``  Instance name that sign-off reads       ``u_bank_switch.returns[0].held_entry[2]$_DFF_P_``
+   ``cell``          Library cell                            ``sg13g2_sdfrbpq_1``
+   ================  ======================================  ==================================================
+
+The names in ``cnr_engine_registers.tsv`` are those inside the module
+``cnr_engine``. In your chip a register of an engine is named by the engine
+instance (``engines[0].u_engine`` or ``engines[1].u_engine``) followed by its
+name in that map.
+
+.. table:: Registers of each level (run T39)
+
+   ==============  =========  =======  ===========
+   Level           Registers  Renamed  Spare flops
+   ==============  =========  =======  ===========
+   ``cnr_engine``  5,496      5,400    96
+   ``cnr_top``     2,520      2,444    76
+   ==============  =========  =======  ===========
+
+With both engines the block holds 13,512 registers, which are the scan flops
+of Test. ``make check-views`` fails unless every register of the hand-off
+netlist and of the netlist that sign-off reads stands exactly once in its
+column, and the map holds nothing else. It also checks that the two instances
+of each line have the same cell and the same net on every pin.
 
 Estimates
 ---------
@@ -764,9 +1025,10 @@ estimates.
 Analyses not run
 ----------------
 
-Three analyses that a block of this size usually carries were not run on
-either level: crosstalk, electromigration and dynamic drop. The table gives
-the reason, what stands in for each and what your chip must do.
+Two analyses that a block of this size usually carries were not run on
+either level: crosstalk and dynamic drop. Neither the layout flow nor the
+sign-off command has a signal-integrity or a dynamic drop analysis. The table
+gives the reason, what stands in for each and what your chip must do.
 
 .. list-table:: Analyses not run
    :header-rows: 1
@@ -780,35 +1042,7 @@ the reason, what stands in for each and what your chip must do.
      - Not run
      - Neither the layout flow nor the sign-off command has a signal-integrity analysis, so no coupling delay or glitch was computed. The setup uncertainty of 0.23 ns and the hold uncertainty of 50 ps in both modes stand in, with the worst slack of each grade in run T35. That is +1.264 ns (engine) and +1.485 ns (top) at 130 MHz, +0.240 ns and +0.461 ns at 150 MHz, and +0.057 ns and +0.101 ns of hold at both grades.
      - Run crosstalk delay and noise analysis on the block with the hand-off SPEF, which holds the coupling capacitances, at the grade that your clock runs at. The 150 MHz grade has the least margin, in the engine's register-file read.
-   * - Electromigration of the power grid
-     - Not run
-     - The grid was sized for static drop alone (see Supply and Static drop). The average supply current of each level, from run T35's power, and the current per supply pin shape are in the table below.
-     - Check your connection to each supply pin for the current per pin shape below, with margin for an uneven share among the pins, and run electromigration on the block's grid in your power analysis if your lifetime rules ask for it.
-   * - Electromigration of clock and signal nets
-     - Not run
-     - No average, RMS or peak current of a net was computed. The clock nets switch in every cycle and carry the highest currents.
-     - Run electromigration on the block's clock and signal nets with the GDS and the hand-off SPEF, at your activity and temperature, if your lifetime rules ask for it.
    * - Dynamic drop
      - Not run
      - The decap is sized for the clock edge's charge within 84 mV (see Decap), and the static drop of run T35 is 0.402% at the top and 0.076% in an engine at 130 MHz, 0.463% and 0.088% at 150 MHz.
      - Run dynamic drop analysis of the block inside your chip, with your supply path and decoupling, at your grade and workload.
-
-The table below divides each level's power on the workload of run T35 by
-the typical corner's 1.2 V, and that current by the supply pin shapes of
-the level's abstract, as if every shape took an equal share. The top's
-power includes both engines. An engine's shapes are its Metal5 straps,
-which the top's grid joins, so its rows concern the top's own grid and not
-your chip. ``make supply-current`` prints the table with
-``scripts/supply_current.py`` from the sign-off record in ``runs/`` and the
-hand-off abstracts, and CI checks that these notes hold it.
-
-.. table:: Average supply current on the workload (run T35)
-
-   ==============  =======  ==========  ============  =============================  =============================
-   Level           Grade    Power (mW)  Current (mA)  VDD pin shapes                 VSS pin shapes
-   ==============  =======  ==========  ============  =============================  =============================
-   ``cnr_top``     130 MHz  97.99       81.7          53 on TopMetal1, 1.54 mA each  44 on TopMetal1, 1.86 mA each
-   ``cnr_top``     150 MHz  113.03      94.2          53 on TopMetal1, 1.78 mA each  44 on TopMetal1, 2.14 mA each
-   ``cnr_engine``  130 MHz  36.04       30.0          19 on Metal5, 1.58 mA each     18 on Metal5, 1.67 mA each
-   ``cnr_engine``  150 MHz  41.57       34.6          19 on Metal5, 1.82 mA each     18 on Metal5, 1.92 mA each
-   ==============  =======  ==========  ============  =============================  =============================

@@ -20,6 +20,8 @@ in metal alone.
    1.3      2c25409           88d6ff8          T23 to T25     Both levels from RTL to GDS
    1.4      32e5dd8           ebdb216          T27 to T29     Metal-only ECO on the routed top of release 1.3
    1.5      31b0eba           7d2e0d5          T35 to T37     Both levels from RTL to GDS at 150 MHz
+   1.6      06cc325           06cc325          T38 to T40     Release 1.5's build, with electromigration and a
+                                                              register map
    =======  ================  ===============  =============  ====================================================
 
 To rebuild a release, check out the commit of the second column and run
@@ -31,54 +33,54 @@ metal-only ECO onto it, and ``make handoff`` writes release 1.4's views
 from the ECO's database. Later commits take release 1.4's RTL into the
 sources and no longer carry its ECO. Commit 31b0eba builds the same layout
 as 7d2e0d5 and differs from it only in documents, run records and report
-excerpts.
+excerpts. After 06cc325, commits a939452 and c700fd7 change how CI feeds
+the electromigration analysis and which level the nets' self-test reads,
+and the later commits change only documents, run records and report
+excerpts. None of them changes the layout or an input of sign-off.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 adds a 150 MHz grade, which takes a decimated rate of 60 MS/s
-(1,920 cycles a 768-sample block at 6.666 ns is 12.8 us), beside the
-130 MHz grade of earlier releases. Both levels are laid out again from the
-RTL at 150 MHz, and the same layout is signed off at both grades. You get
-one GDS, LEF abstract, netlist and SPEF for both grades, and the functional
-constraints of each grade. The outline, pins, pin order and LEF abstract
-are those of release 1.4, so the chip takes either grade without a
-floorplan change. The function is release 1.4's. Its RTL, model and cases
-are now in the sources, and ``make equiv-release`` proves the RTL equal to
-release 1.4's at its ports.
+Release 1.6 analyses release 1.5's layout for electromigration and hands
+off a register map of each level. The RTL, constraints, testbench, flow
+settings, outline, pins and LEF abstract are those of release 1.5. Both
+levels are built again from the RTL, and the routed DEF and the GDS of
+each level equal those of run T35, so every figure of release 1.5 holds.
+The supply grids and every routed net of both levels lie within the kit's
+DC current limits at both grades, and no fix was needed.
 
-.. table:: What changed from release 1.4
+.. table:: What changed from release 1.5
 
-   ================================  ====================================  ======================================
-   Item                              Release 1.4 (T27)                     Release 1.5 (T35)
-   ================================  ====================================  ======================================
-   Grades                            130 MHz                               130 MHz and 150 MHz, one layout
-   Layout                            release 1.3's, with a metal-only ECO  new, built at 6.666 ns
-   RTL                               1.3's in the sources, 1.4 as a patch  1.4's in the sources, unchanged
-   Top's global route, Metal2        0.65 held back for pin access         0.5 (the top's rows are 24% full)
-   Top's input hold in the flow      repaired to the budget                0.1 ns more, for flat timing
-   Decap needs                       release 1.3's power (T18, T19)        this layout's power (T32)
-   Read register to its SRAM pin     300 um at most                        45 um at most (150 MHz read)
-   Spare cells in use                5 of 532                              none
-   Hand-off SDC                      one functional SDC                    one a grade, registers named after
-                                                                           the RTL in every view
-   ================================  ====================================  ======================================
+   ================================  ====================================  ==========================================
+   Item                              Release 1.5 (T35)                     Release 1.6 (T39)
+   ================================  ====================================  ==========================================
+   Layout, views, figures            new, at 6.666 ns                      the same, built again
+   Electromigration, supply grids    not analysed                          both levels and grades, worst 25.6% of
+                                                                           a limit (a Metal1 rail of the top)
+   Electromigration, nets            not analysed                          every routed net, worst 13.5% with the
+                                                                           workload, 27.1% with an edge a cycle
+   Register map                      in ``build/handoff/work``, not        ``cnr_top_registers.tsv`` and
+                                     handed off                            ``cnr_engine_registers.tsv``, checked
+   CI                                38 steps, about 26 minutes            41 steps, with electromigration at
+                                                                           150 MHz
+   Inputs of the layout stages       every script in ``flow/common``       without the electromigration and
+                                                                           hand-off scripts
+   ================================  ====================================  ==========================================
 
-``make signoff`` on a clean checkout of commit 7d2e0d5 (run T35) gave
-SIGNOFF PASS in all four configurations, the engine and the top at 130 MHz
-and at 150 MHz, and every project check passed at both grades. ``signoff
-run --release`` passed in all four (run T37). In run T36 the top's DRC
-with the kit's extra rules gave no violation, and the kit's antenna deck
-made stricter gave no marker. The README gives the targets against the
-results of these runs. The layout, its DRC, antenna, spares, decap, pins
-and outline are the same at both grades, and the throughput of 1,636 cycles
-a block takes 10.9 us at 150 MHz.
+``make signoff`` on a clean checkout of commit 06cc325 (run T39) gave
+SIGNOFF PASS in all four configurations, and every project check passed
+at both grades, with the electromigration analysis and its self-test.
+``signoff run --release`` passed in all four (run T40). The layout equals
+release 1.5's, so the top's DRC with the kit's extra rules and the strict
+antenna deck were not run again, and run T36 stands for them.
+Baryte-CNR integration notes, Electromigration, gives the method, the
+limits and the tables, and Register map describes the map.
 
 Open items
 ~~~~~~~~~~
 
 Nothing stands in ``signoff/pending`` or ``tb/pending``. These weaknesses
-remain in release 1.5.
+remain in release 1.6.
 
 Spare detour at 150 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -136,14 +138,6 @@ queue. The table-reset test covers those cases. The comment above the
 testbench's sweep offsets says that stream 1 starts one cycle later,
 where the reloaded word makes it four.
 
-Register names
-^^^^^^^^^^^^^^
-
-The hand-off views name the registers after the RTL
-(``held_entry_reg[2]``), while the netlists that sign-off and the proofs
-read keep the synthesis tags (``held_entry[2]$_DFF_P_``). The map between
-them is written into ``build/handoff/work`` and is not handed off.
-
 SRAM gate area
 ^^^^^^^^^^^^^^
 
@@ -155,9 +149,11 @@ so that its antenna repair sees the Metal2 at the pin as sign-off does
 Analyses not run
 ^^^^^^^^^^^^^^^^
 
-Crosstalk, electromigration and dynamic drop were not analysed.
-Baryte-CNR integration notes, Analyses not run, says what stands in for
-each and what the chip must run.
+Crosstalk and dynamic drop were not analysed. Baryte-CNR integration
+notes, Analyses not run, says what stands in for each and what the chip
+must run. The electromigration screen of the nets is a check against DC
+limits, with no RMS or self-heating check, because the kit gives no RMS
+or peak limit (integration notes, Electromigration).
 
 Power
 ^^^^^
@@ -227,6 +223,47 @@ Decimator buffering
 The decimator's buffering for configuration holds (1,473 samples) is a
 requirement on the chip, stated in Baryte-CNR integration notes,
 Streams, and not yet agreed with the decimator.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 150 MHz grade, which takes a decimated rate of 60 MS/s
+(1,920 cycles a 768-sample block at 6.666 ns is 12.8 us), beside the
+130 MHz grade of earlier releases. Both levels are laid out again from the
+RTL at 150 MHz, and the same layout is signed off at both grades. You get
+one GDS, LEF abstract, netlist and SPEF for both grades, and the functional
+constraints of each grade. The outline, pins, pin order and LEF abstract
+are those of release 1.4, so the chip takes either grade without a
+floorplan change. The function is release 1.4's. Its RTL, model and cases
+are now in the sources, and ``make equiv-release`` proves the RTL equal to
+release 1.4's at its ports.
+
+.. table:: What changed from release 1.4
+
+   ================================  ====================================  ======================================
+   Item                              Release 1.4 (T27)                     Release 1.5 (T35)
+   ================================  ====================================  ======================================
+   Grades                            130 MHz                               130 MHz and 150 MHz, one layout
+   Layout                            release 1.3's, with a metal-only ECO  new, built at 6.666 ns
+   RTL                               1.3's in the sources, 1.4 as a patch  1.4's in the sources, unchanged
+   Top's global route, Metal2        0.65 held back for pin access         0.5 (the top's rows are 24% full)
+   Top's input hold in the flow      repaired to the budget                0.1 ns more, for flat timing
+   Decap needs                       release 1.3's power (T18, T19)        this layout's power (T32)
+   Read register to its SRAM pin     300 um at most                        45 um at most (150 MHz read)
+   Spare cells in use                5 of 532                              none
+   Hand-off SDC                      one functional SDC                    one a grade, registers named after
+                                                                           the RTL in every view
+   ================================  ====================================  ======================================
+
+``make signoff`` on a clean checkout of commit 7d2e0d5 (run T35) gave
+SIGNOFF PASS in all four configurations, the engine and the top at 130 MHz
+and at 150 MHz, and every project check passed at both grades. ``signoff
+run --release`` passed in all four (run T37). In run T36 the top's DRC
+with the kit's extra rules gave no violation, and the kit's antenna deck
+made stricter gave no marker. The README gives the targets against the
+results of these runs. The layout, its DRC, antenna, spares, decap, pins
+and outline are the same at both grades, and the throughput of 1,636 cycles
+a block takes 10.9 us at 150 MHz.
 
 Release 1.4
 -----------
@@ -451,16 +488,20 @@ measure, and the comparison of hierarchical and flat timing at the engine
 crossings, run at both grades from one extraction. The scan shift
 simulation runs through every chain at both levels, and ``make
 supply-current`` checks the supply current table of the integration notes
-against the record and the abstracts.
+against the record and the abstracts. Beside these steps, the sign-off
+command's power check runs at 150 MHz on both levels, and its parasitics
+and activity feed the electromigration analysis of both levels at the fast
+corner (``make em-grade``) and its self-test (``make em-self-test``).
 
 CI leaves these steps to ``make signoff``: the whole sign-off runs of both
 levels at both grades (timing at every corner, power, static drop, DRC,
 LVS, gate-level simulation, the levels and the record), the checks of the
 targets with flat timing from those runs' parasitics, the power breakdown
 by unit and register group with each measure against run T15 (``make
-power-measures``), and the hand-off views with their check. ``make
-signoff`` runs all of them from a clean checkout, after building both
-levels once.
+power-measures``), the electromigration analysis at 130 MHz and at the
+typical corner (``make em``), and the hand-off views with their check and
+the register maps. ``make signoff`` runs all of them from a clean
+checkout, after building both levels once.
 
 .. table:: Other make targets
 
@@ -475,6 +516,9 @@ levels once.
                                                         database
    ``make supply-current``                              Prints the supply current per pin shape and checks the
                                                         integration notes' table
+   ``make em``                                          Runs the electromigration analysis of the grids and nets of
+                                                        both levels at both grades, after the sign-off runs
+   ``make em-self-test GRADE=150``                      Sees the analysis fail on bad inputs, after ``make em``
    ``make LEVEL=cnr_top antenna-strict``                Runs the kit's antenna deck made stricter on the top's GDS
                                                         (about 25 minutes)
    ``signoff run signoff/cnr_top_drc.toml --only drc``  Runs the top's DRC with the kit's extra rules (about an hour).

@@ -13,7 +13,9 @@ DEFs equal T23's. T28 was run on the layouts that T27 built at the commit
 that holds T27's recorded figures, and T29 in a working build whose ECO
 DEF equals T27's. T36 and T37 were run on the layouts that T35 built, in
 T35's checkout, with the figures that T35 recorded and that the next commit
-holds.
+holds. T38 was run in a working build on the layouts and sign-off runs of
+T35, with scripts that commit 06cc325 holds. T40 was run on the layouts that
+T39 built, in T39's checkout, whose recorded figures were unchanged.
 ``cnr_top_eco`` is the top of release 1.1 in T11 to T14 and of release 1.4
 from T26 on. From T30 on the layout is timed at both grades. The rows
 ``engine_150`` and ``top_150`` are the sign-off configurations
@@ -105,6 +107,15 @@ placed at the level, without macros, filler and decap.
    T37     7d2e0d5   engine_150   release     +0.240    0         +0.057      2          0           845,926
    T37     7d2e0d5   cnr_top      release     +1.485    0         +0.101      0          0           333,510
    T37     7d2e0d5   top_150      release     +0.461    0         +0.101      0          0           333,510
+   T38     06cc325   both         EM only     n/a       n/a       n/a         n/a        n/a         n/a
+   T39     06cc325   cnr_engine   sign-off    +1.264    0         +0.057      2          0           845,926
+   T39     06cc325   engine_150   sign-off    +0.240    0         +0.057      2          0           845,926
+   T39     06cc325   cnr_top      sign-off    +1.485    0         +0.101      0          0           333,510
+   T39     06cc325   top_150      sign-off    +0.461    0         +0.101      0          0           333,510
+   T40     06cc325   cnr_engine   release     +1.264    0         +0.057      2          0           845,926
+   T40     06cc325   engine_150   release     +0.240    0         +0.057      2          0           845,926
+   T40     06cc325   cnr_top      release     +1.485    0         +0.101      0          0           333,510
+   T40     06cc325   top_150      release     +0.461    0         +0.101      0          0           333,510
    ======  ========  ===========  ==========  ========  ========  ==========  =========  ==========  ============
 
 .. table:: RTL changes after freeze
@@ -160,6 +171,11 @@ before any repair. Records of the runs that decided something:
   sign-offs of both grades from a clean checkout (T32 to T34), sign-off
   from a clean checkout (T35), the top's DRC with the kit's extra rules and
   the strict antenna deck (T36), and the release runs (T37).
+- T38: the first electromigration analysis, on the layouts of release 1.5,
+  and why each instance's power comes from OpenROAD.
+- T39 and T40: release 1.6, sign-off from a clean checkout with the
+  electromigration analysis and the register maps (T39), and the release
+  runs (T40).
 - Mutants of release 1.5.
 - Flat timing of runs T6 and T10.
 - Engine views at each corner, and hierarchical against flat timing of the
