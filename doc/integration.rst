@@ -1018,6 +1018,9 @@ estimates.
    * - DRC and LVS of the top
      - The engines and the SRAMs are black boxes at the top. The engine passes both in its sign-off run, and the SRAMs are cells of the kit.
      - T35
+   * - Electromigration of the grids
+     - Rests on the workload's power without glitches. At the top, each engine is one load on its abstract, with the power of the engine's own analysis, which the grid solver spreads over the engine's supply pins.
+     - T39
    * - Decap need of each region
      - Rests on the typical power of the clock network on the workload, scaled to the slow corner's supply, and on a droop budget, not on a dynamic drop analysis
      - T35
