@@ -61,11 +61,12 @@ step flow_gate python3 scripts/flow_gate.py
 step flow_gate_self_test python3 scripts/flow_gate.py --self-test
 
 # Workload power of each level at 150 MHz, beside the steps below
-# Its parasitics and activity feed the electromigration analysis.
-signoff run signoff/cnr_engine_150.toml --only power --out build/signoff/cnr_engine_150.power \
+# Its activity feeds the electromigration analysis. The runs take the
+# lowest priority, so that the steps beside them keep their pace.
+nice -n 19 signoff run signoff/cnr_engine_150.toml --only power --out build/signoff/cnr_engine_150.power \
     > "$log_dir/power_engine.log" 2>&1 &
 power_engine=$!
-signoff run signoff/cnr_top_150.toml --only power --out build/signoff/cnr_top_150.power \
+nice -n 19 signoff run signoff/cnr_top_150.toml --only power --out build/signoff/cnr_top_150.power \
     > "$log_dir/power_top.log" 2>&1 &
 power_top=$!
 
@@ -90,18 +91,9 @@ step floorplan_top python3 scripts/check_floorplan.py build/cnr_top/eco.def
 step floorplan_self_test python3 scripts/check_floorplan.py --self-test build/cnr_top/eco.def
 step parasitics_engine verdict PARTIAL signoff run signoff/cnr_engine_150.toml --only parasitics --out build/signoff/cnr_engine.parasitics
 step parasitics_top verdict PARTIAL signoff run signoff/cnr_top_150.toml --only parasitics --out build/signoff/cnr_top.parasitics
-flat_runs="FLAT_TOP_RUN=build/signoff/cnr_top.parasitics FLAT_ENGINE_RUN=build/signoff/cnr_engine.parasitics"
-step checks_130 make checks GRADE=130 $flat_runs
-step checks_150 make checks GRADE=150 $flat_runs
-step checks_self_test make checks-self-test $flat_runs
-step hier_timing_130 make compare-hier-timing GRADE=130 $flat_runs
-step hier_timing_150 make compare-hier-timing GRADE=150 $flat_runs
-step hier_timing_self_test make compare-hier-timing-self-test $flat_runs
-step scan_engine make LEVEL=cnr_engine scan-sim
-step scan_top make LEVEL=cnr_top scan-sim
 
 # Electromigration at 150 MHz, judged at the fast corner, from the power and
-# parasitics runs
+# parasitics runs, beside the checks below and at the lowest priority
 power_runs() {
     local status=0
     wait "$power_engine" || status=1
@@ -115,8 +107,33 @@ em_runs="EM_CORNERS=fast EM_RUN_cnr_engine=build/signoff/cnr_engine_150.power EM
     EM_PARASITICS_cnr_engine=build/signoff/cnr_engine.parasitics/parasitics
     EM_PARASITICS_cnr_top=build/signoff/cnr_top.parasitics/parasitics"
 step power_150 power_runs
-step em_150 make em-grade GRADE=150 $em_runs
-step em_self_test make em-self-test GRADE=150 $em_runs
+(
+    nice -n 19 make em-grade GRADE=150 $em_runs > "$log_dir/em_150.out" 2>&1
+    echo $? > "$log_dir/em_150.status"
+    nice -n 19 make em-self-test GRADE=150 $em_runs > "$log_dir/em_self_test.out" 2>&1
+    echo $? > "$log_dir/em_self_test.status"
+) &
+em_job=$!
+
+# Give the result of one part of the electromigration job
+em_result() {
+    wait "$em_job" 2>/dev/null
+    cat "$log_dir/$1.out"
+    [ "$(cat "$log_dir/$1.status" 2>/dev/null)" = 0 ]
+}
+flat_runs="FLAT_TOP_RUN=build/signoff/cnr_top.parasitics FLAT_ENGINE_RUN=build/signoff/cnr_engine.parasitics"
+step checks_130 make checks GRADE=130 $flat_runs
+step checks_150 make checks GRADE=150 $flat_runs
+step checks_self_test make checks-self-test $flat_runs
+step hier_timing_130 make compare-hier-timing GRADE=130 $flat_runs
+step hier_timing_150 make compare-hier-timing GRADE=150 $flat_runs
+step hier_timing_self_test make compare-hier-timing-self-test $flat_runs
+step scan_engine make LEVEL=cnr_engine scan-sim
+step scan_top make LEVEL=cnr_top scan-sim
+
+# Results of the electromigration job
+step em_150 em_result em_150
+step em_self_test em_result em_self_test
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
