@@ -488,10 +488,12 @@ measure, and the comparison of hierarchical and flat timing at the engine
 crossings, run at both grades from one extraction. The scan shift
 simulation runs through every chain at both levels, and ``make
 supply-current`` checks the supply current table of the integration notes
-against the record and the abstracts. Beside these steps, the sign-off
-command's power check runs at 150 MHz on both levels, and its parasitics
-and activity feed the electromigration analysis of both levels at the fast
-corner (``make em-grade``) and its self-test (``make em-self-test``).
+against the record and the abstracts. Beside these steps, at the lowest
+priority, the sign-off command's power check runs at 150 MHz on both
+levels. Its activity and the parasitics runs' SPEF feed the
+electromigration analysis of both levels at the fast corner (``make
+em-grade``) and its self-test (``make em-self-test``), which run beside the
+checks of the targets.
 
 CI leaves these steps to ``make signoff``: the whole sign-off runs of both
 levels at both grades (timing at every corner, power, static drop, DRC,
