@@ -33,10 +33,11 @@ metal-only ECO onto it, and ``make handoff`` writes release 1.4's views
 from the ECO's database. Later commits take release 1.4's RTL into the
 sources and no longer carry its ECO. Commit 31b0eba builds the same layout
 as 7d2e0d5 and differs from it only in documents, run records and report
-excerpts. After 06cc325, commits a939452 and c700fd7 change how CI feeds
-the electromigration analysis and which level the nets' self-test reads,
-and the later commits change only documents, run records and report
-excerpts. None of them changes the layout or an input of sign-off.
+excerpts. After 06cc325, commits a939452, c700fd7 and 5bc5e61 change how
+CI feeds and runs the electromigration analysis and which level the nets'
+self-test reads, and the other commits change only documents, run records
+and report excerpts. None of them changes the layout or an input of
+sign-off.
 
 Release 1.6
 -----------
