@@ -265,7 +265,9 @@ either grade or corner.
    Via4          24 cuts        0.400       0.0098 mA  0.0115 mA  2.9%           VSS (665.28, 540.54)
    ============  =============  ==========  =========  =========  =============  ==========================
 
-The current and limit of a via are per cut. A via stack carries one current
+Run record T39 and T40 gives the table of each level and grade, with the
+net and the place of each layer's worst item. The current and limit of a
+via are per cut. A via stack carries one current
 through each of its vias, so the rows of Via1 to Via4 (top) and Via1 to Via3
 (engine) hold the same figure for each. The engine's places are in its own
 coordinates. Neither grid has a wire on Metal2 or Metal3, nor the block a

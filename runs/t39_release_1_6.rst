@@ -68,6 +68,79 @@ at the fast corner::
    ``cnr_top``     150 MHz  139.63 mW     25.6%       6.6%        18.5%      7.2%
    ==============  =======  ============  ==========  ==========  =========  =========
 
+The tables below give, for each level and grade at the fast corner, the
+worst wire piece or via array of each layer, the worse of VDD and VSS and,
+in the engine, of the two engines' feeds. Currents and limits of vias are a
+cut's, and places are in the level's own coordinates.
+
+.. table:: ``cnr_top`` at 130 MHz, fast corner, 121.06 mW
+
+   =========  ===  ==========  ==========  =====  =============  ==================
+   Layer      Net  Worst (mA)  Limit (mA)  Ratio  Width or cuts  Place (um)
+   =========  ===  ==========  ==========  =====  =============  ==================
+   Metal1     VDD  0.0975      0.440       22.2%  0.44 um        (2175.67, 1266.30)
+   Metal4     VSS  0.2287      4.000       5.7%   2.00 um        (1549.62, 1308.64)
+   Metal5     VDD  1.2840      8.000       16.1%  4.00 um        (2179.87, 1028.16)
+   TopMetal1  VDD  4.6900      150.000     3.1%   10.00 um       (2175.67, 1281.42)
+   Via1       VSS  0.0250      0.400       6.2%   2 cuts         (1525.54, 22.68)
+   Via2       VSS  0.0250      0.400       6.2%   2 cuts         (1525.54, 22.68)
+   Via3       VSS  0.0250      0.400       6.2%   2 cuts         (1525.54, 22.68)
+   Via4       VSS  0.0250      0.400       6.2%   2 cuts         (1525.54, 22.68)
+   TopVia1    VSS  0.0250      1.400       1.8%   2 cuts         (1525.54, 22.68)
+   =========  ===  ==========  ==========  =====  =============  ==================
+
+Items over 100%: 0. Items over 80%: 0.
+
+.. table:: ``cnr_top`` at 150 MHz, fast corner, 139.63 mW
+
+   =========  ===  ==========  ==========  =====  =============  ==================
+   Layer      Net  Worst (mA)  Limit (mA)  Ratio  Width or cuts  Place (um)
+   =========  ===  ==========  ==========  =====  =============  ==================
+   Metal1     VDD  0.1125      0.440       25.6%  0.44 um        (2175.67, 1266.30)
+   Metal4     VSS  0.2637      4.000       6.6%   2.00 um        (1549.62, 1308.64)
+   Metal5     VDD  1.4810      8.000       18.5%  4.00 um        (2179.87, 1028.16)
+   TopMetal1  VDD  5.4090      150.000     3.6%   10.00 um       (2175.67, 1281.42)
+   Via1       VSS  0.0288      0.400       7.2%   2 cuts         (1525.54, 22.68)
+   Via2       VSS  0.0288      0.400       7.2%   2 cuts         (1525.54, 22.68)
+   Via3       VSS  0.0288      0.400       7.2%   2 cuts         (1525.54, 22.68)
+   Via4       VSS  0.0288      0.400       7.2%   2 cuts         (1525.54, 22.68)
+   TopVia1    VSS  0.0288      1.400       2.1%   2 cuts         (1525.54, 22.68)
+   =========  ===  ==========  ==========  =====  =============  ==================
+
+Items over 100%: 0. Items over 80%: 0.
+
+.. table:: ``cnr_engine`` at 130 MHz, fast corner, 44.79 mW
+
+   ======  ===  ==========  ==========  =====  =============  ================
+   Layer   Net  Worst (mA)  Limit (mA)  Ratio  Width or cuts  Place (um)
+   ======  ===  ==========  ==========  =====  =============  ================
+   Metal1  VDD  0.0241      0.440       5.5%   0.44 um        (589.68, 574.56)
+   Metal4  VDD  0.1238      3.200       3.9%   1.60 um        (640.08, 559.44)
+   Metal5  VSS  0.2616      8.000       3.3%   4.00 um        (513.89, 434.70)
+   Via1    VDD  0.0135      0.400       3.4%   4 cuts         (388.08, 506.52)
+   Via2    VDD  0.0135      0.400       3.4%   4 cuts         (388.08, 506.52)
+   Via3    VDD  0.0135      0.400       3.4%   4 cuts         (388.08, 506.52)
+   Via4    VDD  0.0098      0.400       2.5%   24 cuts        (640.08, 514.08)
+   ======  ===  ==========  ==========  =====  =============  ================
+
+Items over 100%: 0. Items over 80%: 0.
+
+.. table:: ``cnr_engine`` at 150 MHz, fast corner, 51.66 mW
+
+   ======  ===  ==========  ==========  =====  =============  ================
+   Layer   Net  Worst (mA)  Limit (mA)  Ratio  Width or cuts  Place (um)
+   ======  ===  ==========  ==========  =====  =============  ================
+   Metal1  VDD  0.0278      0.440       6.3%   0.44 um        (589.68, 574.56)
+   Metal4  VDD  0.1428      3.200       4.5%   1.60 um        (640.08, 559.44)
+   Metal5  VSS  0.3018      8.000       3.8%   4.00 um        (513.89, 434.70)
+   Via1    VDD  0.0154      0.400       3.9%   4 cuts         (388.08, 506.52)
+   Via2    VDD  0.0154      0.400       3.9%   4 cuts         (388.08, 506.52)
+   Via3    VDD  0.0154      0.400       3.9%   4 cuts         (388.08, 506.52)
+   Via4    VSS  0.0115      0.400       2.9%   24 cuts        (665.28, 540.54)
+   ======  ===  ==========  ==========  =====  =============  ================
+
+Items over 100%: 0. Items over 80%: 0.
+
 The top's TopMetal1 stays under 3.6% and its TopVia1 under 2.1%. No wire
 piece, via array or net of either level is over 80% of its limit at either
 grade or corner. The typical corner, recorded beside, gives 90% of the fast
