@@ -216,11 +216,12 @@ floorplan, and minor when the fix is local and obvious once the case is seen.
        cycles, and a decimator built for short holds overflows.
      - Serious
      - No design change, because the hold is what keeps a load exact
-       (row 3). The longest hold and the buffering that the decimator needs
-       are stated in Baryte-CNR interface, Hold and stall limits.
-     - Testbench run ``rate``, which fails when its fixed-rate source queues
-       more than the 1,473 samples that the interface asks the decimator to
-       buffer (709 measured), and run ``stall``
+       (row 3). Baryte-CNR interface, Hold and stall limits, gives the rule
+       for the hold, the longest hold of 3,424 cycles and the 1,575 samples
+       that the decimator must buffer for it and a full table load.
+     - Testbench run ``rate``, which has no output stall and fails when its
+       fixed-rate source queues more than 1,473 samples (709 measured), and
+       run ``stall``
    * - 22
      - A chip that sends samples after reset and before it loads the phase
        table gets every block rotated by the table SRAM's power-up contents,

@@ -570,7 +570,11 @@ Decimator
    samples. Without the buffer, a table load in traffic loses samples at the
    decimator. The limits below follow from the design target of the schedule,
    1,824 cycles a block, and are derived in Baryte-CNR interface, Hold and
-   stall limits. They count cycles and hold at both grades.
+   stall limits. They count cycles and hold at both grades, for a held
+   packet that the decimator offers with its queue empty, after any output
+   stall that the block absorbs. A held packet offered while samples are
+   still queued needs those samples on top, so let the queue drain between
+   held packets.
 
 Configuration
    Configuration packets share the input stream and are marked by
@@ -588,13 +592,13 @@ Configuration
      - Figure
      - Source
    * - Decimator buffering for the longest hold and a full table load
-     - 1,473 samples
+     - 1,575 samples
      - Baryte-CNR interface
    * - Decimator buffering for the longest hold and a register write
-     - 1,268 samples
+     - 1,370 samples
      - Baryte-CNR interface
    * - Longest configuration hold
-     - 3,168 cycles (24.4 us at 130 MHz, 21.1 us at 150 MHz)
+     - 3,424 cycles (26.3 us at 130 MHz, 22.8 us at 150 MHz)
      - Baryte-CNR interface
    * - Longest output stall absorbed without holding the input
      - 3,328 cycles (25.6 us at 130 MHz, 22.2 us at 150 MHz)
@@ -603,7 +607,8 @@ Configuration
      - 709 samples
      - T35
 
-The ``rate`` run fails if its queue exceeds 1,473 samples.
+The ``rate`` run has no output stall, and it fails if its queue exceeds
+1,473 samples, fewer than the buffering for a full table load.
 
 Start-up
 --------

@@ -66,6 +66,10 @@ No sample may stand between the header and the last beat of a packet.
    15:0     value          first phase (even lane)
    =======  =============  =========================================================
 
+The parser ignores the fields given as 0 (header bits 31:16 and data beat
+bits 43:32) and the value of a table load's header, so they may carry any
+value.
+
 .. table:: Packet kinds
 
    ====  ================  ==========================================================
@@ -125,7 +129,7 @@ Table state
    Table header with ``tlast``                      Unchanged. The header writes nothing.
    Load cut short by a sample or a header           Set if the load completed at least one word before the cut. Lanes 0 and 1 of a word whose second beat never came are written but do not set it.
    Load of one data beat (with ``tlast``)           Unchanged, although lanes 0 and 1 of the word are written.
-   Reset during a load                              Clear. Words completed before the reset stay in the table. The words of beats taken in the last cycles before the reset may be left unwritten (see Reset), so load the whole table again.
+   Reset during a load                              Clear. Words completed before the reset stay in the table. Every data beat transferred at edge ``e`` or earlier is written, and none transferred at edge ``e + 1`` or ``e + 2`` (edges as in Reset), so load the whole table again.
    Reset while a table header is held               Clear. The held header takes no effect, and nothing of its packet is written.
    Table load as the first packet after reset       Set when its first word is complete, as for any load. The first input transfer after reset can be that header (edge ``f + 5`` in Reset).
    ``ROTATOR_ENABLE`` = 1 with no load since reset  Clear. Every block is rotated by 0 until a load completes a word.
@@ -146,13 +150,18 @@ Discarding
    that cannot be placed and carries ``tlast`` itself ends its own discard. A
    beat cannot be placed when it is a data beat outside a table load, a
    header of an unknown kind or register address, or has any other marker.
-   After reset the parser waits for a header, so the first packet after reset
-   is taken. A header is always taken as the start of a new packet, and ends
-   a table load that has not seen its ``tlast``. A register write takes effect
-   at its header even without ``tlast``, and the data beats after it are then
-   discarded up to the next ``tlast``. A table header that carries ``tlast``
-   writes nothing. Samples never end a discard, and their ``tlast`` is not
-   read.
+   A header inside a discard is discarded without a hold, and it ends the
+   discard if it carries ``tlast``. For example, a beat with marker 4'h3 and
+   no ``tlast`` followed by a write of ``DECHIRP_OFFSET`` with ``tlast``
+   leaves ``DECHIRP_OFFSET`` unchanged, and the next header is taken. After
+   reset the parser waits for a header, so the first packet after reset is
+   taken. Outside a discard, a header is always taken as the start of a new
+   packet, and ends a table load that has not seen its ``tlast``. A register
+   write takes effect at its header even without ``tlast``, and the data
+   beats after it are then discarded up to the next ``tlast``. A table header
+   that carries ``tlast`` writes nothing, but it is held like any table
+   header, until every block whose last sample came before it has finished
+   pass 2. Samples never end a discard, and their ``tlast`` is not read.
 
 Samples inside a packet
    A sample between a header and the end of its packet breaks the format. The
@@ -165,42 +174,76 @@ Hold and stall limits
 
 These limits follow from the schedule in Baryte-CNR specification, Schedule,
 at its design target of 1824 cycles a block. Pipeline delays of a few cycles
-are left out. The testbench runs ``stall`` and ``rate`` measure them.
+are left out. The testbench run ``stall`` checks the ring limit, and run
+``rate`` measures the decimator's queue with table loads in traffic and no
+output stall.
 
 Longest configuration hold
-   The longest hold is that of a held header (a table load or a write to
-   ``ROTATOR_ENABLE``) offered right after the last sample of block ``b``
-   while the engines still have all of block ``b - 1`` before them. The
-   header is released when block ``b`` has finished pass 2.
+   A held header (a table load or a write to ``ROTATOR_ENABLE``) that
+   follows the last sample of block ``b`` is released when block ``b`` has
+   finished pass 2. That is at most 1344 cycles after block ``b`` starts
+   pass 1: 16 x (24 + 6) = 480 cycles for pass 1 and 16 x (48 + 6) = 864
+   for pass 2. The 6 cycles a job stand for the set swap and the job's share
+   of the pass turnovers, as in the 1824-cycle block (480 + 864 + 480).
+   Block ``b`` starts pass 1 at the latest of these three times:
 
-   .. table:: Engine work before the release
+   - the transfer of its last sample,
+   - the end of pass 3 of block ``b - 1``, at most 1824 cycles after block
+     ``b - 1`` started pass 1,
+   - the end of the output of block ``b - 2``, when the output unit has read
+     its last kept sample (specification, Start of a block).
 
-      ==========================  =======================
-      Work                        Cycles
-      ==========================  =======================
-      Block ``b - 1``, 3 passes   1824
-      Block ``b``, pass 1         16 x (24 + 6) = 480
-      Block ``b``, pass 2         16 x (48 + 6) = 864
-      Total                       3168
-      ==========================  =======================
+   A block waits when the second or third time is the latest, and blocks
+   wait one behind another after an output stall or a hold. Taken block by
+   block from reset, the three times give the release of a header for any
+   sequence of samples, packets and output stalls. The hold is the release
+   less the header's transfer, and it is longest for a header right behind
+   the last sample of block ``b``.
 
-   The 6 cycles a job stand for the set swap and the job's share of the pass
-   turnovers, as in the 1824-cycle block (480 + 864 + 480). The header is
-   therefore held for at most 3168 cycles (24.4 us at 130 MHz, 21.1 us at
-   150 MHz), and for 1344 cycles when no earlier block is waiting. Each
-   further block waiting for the engines, which an output stall can leave
-   behind, adds 1824 cycles.
+   .. table:: Hold of a header after block ``b``
+
+      ==================================================================  =================================  ==================
+      Block ``b`` waits for                                               Block ``b`` starts pass 1          Hold (cycles)
+      ==================================================================  =================================  ==================
+      Nothing                                                             with its last sample               1344
+      The output of block ``b - 2``, after the longest absorbed stall     2080 cycles after its last sample  2080 + 1344 = 3424
+      ==================================================================  =================================  ==================
+
+   In the second row block ``b - 2``'s last sample comes at ``t``, its output
+   ends at ``t + 5920``, and block ``b``'s last sample comes at ``t + 3840``.
+
+   The header is held for at most 3424 cycles (26.3 us at 130 MHz, 22.8 us
+   at 150 MHz) when the input would not wait at the ring limit without the
+   packet, which is the case after any output stall that the block absorbs.
+   Sample ``768 b + 1792`` reuses the ring slot of block ``b``'s first sample,
+   ``768 b - 256``, and at the full input rate it comes about
+   2.5 x 1025 = 2560 cycles after block ``b``'s last sample, or sooner from
+   a queue. Without the packet the input would take it then, so block ``b``
+   finishes its pass-1 loads, 480 cycles, by that time and starts pass 1 at
+   most about 2080 cycles after its last sample.
 
 Decimator buffering
    The decimator goes on producing 2/5 of a sample a cycle (52 MS/s at
    130 MHz, 60 MS/s at 150 MHz) while the header is held and while the
-   packet's own beats pass, since no sample may stand inside a packet. Over
-   the longest hold followed by a full table load (513 beats) it must queue
-   0.4 x (3168 + 513) = 1473 samples, rounded up. A held register write is
-   one beat, so it needs 0.4 x 3169 = 1268. After the packet the queue
-   drains at 3/5 of a sample a cycle if the decimator offers a queued sample
-   in every cycle, and the ring does not hold the input again while it
-   drains.
+   packet's own beats pass, since no sample may stand inside a packet. If its
+   queue is empty when it offers the header, it must queue up to
+   0.4 x (3424 + 513) = 1575 samples over the longest hold and a full table
+   load (513 beats), rounded up. A held register write is one beat, so it
+   needs 0.4 x 3425 = 1370. A held packet sent right behind another held
+   packet, with no sample between, is released with it, and its beats add
+   to those of the first. A full table load with the write of
+   ``ROTATOR_ENABLE`` behind it therefore needs 0.4 x (3424 + 514) = 1576.
+
+   A held packet offered while samples from an earlier one are still queued
+   needs those samples on top. After the packet the queue drains at 3/5 of a
+   sample a cycle if the decimator offers a queued sample in every cycle.
+   After a hold behind a long output stall the engines are still behind, and
+   the input can wait at the ring limit for a while during the drain. Wait
+   for the queue to drain before the next held packet. A held packet after
+   every block keeps the queue growing, because each block then takes at
+   least 1344 + 1 + 768 = 2113 cycles at the input, more than the 1920 in
+   which its samples come. With the design's own pass lengths (specification,
+   Engine timing) it takes about 2020.
 
 Longest output stall
    At the full input rate, block ``b`` starts pass 1 in the cycle ``t`` of
@@ -213,18 +256,23 @@ Longest output stall
    ``b`` must end by ``t + 5920``. An output stall of ``D`` cycles within
    that output ends it at ``t + 2592 + D``, so a stall of up to 3328 cycles
    (25.6 us at 130 MHz, 22.2 us at 150 MHz) is absorbed without holding
-   ``s_axis_tready``.
+   ``s_axis_tready``. A stall of up to 1248 cycles delays no block.
 
    After a stall of that length block ``b + 2`` starts 2080 cycles late. The
    engines win back 1920 - 1824 = 96 cycles a block, so the backlog is gone
-   after about 22 blocks, and until then a further stall or hold is absorbed
-   only in part.
+   after about 22 blocks. Until then a shorter stall is enough to make the
+   input wait at the ring limit, and a header held in that time follows the
+   rule of Longest configuration hold.
 
 Ring limit
    During a longer output stall within block ``b``, the input takes samples
    up to ``768 b + 3327``, whatever rate they are offered at, and then holds
    ``s_axis_tready`` low until block ``b + 2`` has finished its pass-1
-   loads.
+   loads. The ready register counts on a transfer in every cycle in which it
+   is high. While the ring has room for exactly one more sample,
+   ``s_axis_tready`` therefore falls after every cycle in which it was high
+   and took no sample, and rises again a cycle later, so it can be low for
+   one cycle at a time and a sample offered in that cycle waits one cycle.
 
 Collisions on one resource
 --------------------------

@@ -137,7 +137,11 @@ The locked testbench offers filler beats before each reset, so its runs
 never meet a reset with a table beat in the input port or the write
 queue. The table-reset test covers those cases. The comment above the
 testbench's sweep offsets says that stream 1 starts one cycle later,
-where the reloaded word makes it four.
+where the reloaded word makes it four. The ``rate`` run holds its
+queue to 1,473 samples, and the comment above that check calls it the
+buffering that the interface asks of the decimator, which Baryte-CNR
+interface, Decimator buffering, gives as 1,575 samples. The run has no
+output stall, and its tighter threshold stands.
 
 SRAM gate area
 ^^^^^^^^^^^^^^
@@ -221,9 +225,11 @@ notes, Estimates, lists them.
 Decimator buffering
 ^^^^^^^^^^^^^^^^^^^
 
-The decimator's buffering for configuration holds (1,473 samples) is a
-requirement on the chip, stated in Baryte-CNR integration notes,
-Streams, and not yet agreed with the decimator.
+The decimator's buffering for configuration holds (1,575 samples for
+the longest hold and a full table load, with the decimator's queue empty
+when it offers the packet) is a requirement on the chip, stated in
+Baryte-CNR integration notes, Streams, and not yet agreed with the
+decimator.
 
 Release 1.5
 -----------
