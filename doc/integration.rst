@@ -601,14 +601,21 @@ Configuration
      - 3,424 cycles (26.3 us at 130 MHz, 22.8 us at 150 MHz)
      - Baryte-CNR interface
    * - Longest output stall absorbed without holding the input
-     - 3,328 cycles (25.6 us at 130 MHz, 22.2 us at 150 MHz)
+     - 3,072 cycles (23.6 us at 130 MHz, 20.5 us at 150 MHz) from any beat
+       of a block's output; 3,328 cycles (25.6 us, 22.2 us) from a beat
+       before the output's first wait for an engine load, such as its first
+       beat
      - Baryte-CNR interface
    * - Largest decimator queue in the testbench's ``rate`` run (table loads in traffic at 2/5 of a sample a cycle)
      - 709 samples
      - T35
 
 The ``rate`` run has no output stall, and it fails if its queue exceeds
-1,473 samples, fewer than the buffering for a full table load.
+1,473 samples, fewer than the buffering for a full table load. No
+testbench run makes an output stall that the block absorbs at these
+lengths, or holds a header behind an output stall, so the longest hold and
+the longest absorbed stall are derived, not measured. The ``stall`` run
+checks the ring limit of a stall that is not absorbed.
 
 Start-up
 --------

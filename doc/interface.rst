@@ -247,32 +247,69 @@ Decimator buffering
 
 Longest output stall
    At the full input rate, block ``b`` starts pass 1 in the cycle ``t`` of
-   its last sample, and with ``m_axis_tready`` high its output runs from
-   ``t + 1824`` to ``t + 2592``. Block ``b + 2`` may start pass 1 only after
-   that output has ended. Its first sample, ``768 b + 1280``, shares a ring
-   slot with sample ``768 b + 3328``, which arrives about
-   2.5 x (3328 - 767) = 6400 cycles after ``t``. Block ``b + 2`` must have
-   finished its pass-1 loads, 480 cycles, by then, so the output of block
-   ``b`` must end by ``t + 5920``. An output stall of ``D`` cycles within
-   that output ends it at ``t + 2592 + D``, so a stall of up to 3328 cycles
-   (25.6 us at 130 MHz, 22.2 us at 150 MHz) is absorbed without holding
-   ``s_axis_tready``. A stall of up to 1248 cycles delays no block.
+   its last sample, its output starts by ``t + 1824``, and block ``b + 1``
+   starts pass 1 with its last sample at ``t + 1920`` and finishes pass 3
+   by ``t + 3744``. Each output read waits while an engine load takes its
+   bank (Collisions on one resource). In a load cycle of pass 2 or 3 the
+   four lanes of both engines take all four transpose banks, and each of
+   these passes has 256 load cycles, since an engine loads a job's 32
+   elements on two lanes in 16 cycles and runs 16 jobs a pass, in step with
+   the other engine. Pass-1 loads read the ring, and block ``b + 2`` starts
+   only after the output, so the output of block ``b`` meets only the load
+   cycles of block ``b + 1``'s passes 2 and 3. Its reads wait ``W`` cycles in
+   all, at most 512, and wait no more once block ``b + 1`` has finished
+   pass 3. An output stall of ``D`` cycles within that output ends it by
+   ``t + 2592 + D + W``.
 
-   After a stall of that length block ``b + 2`` starts 2080 cycles late. The
-   engines win back 1920 - 1824 = 96 cycles a block, so the backlog is gone
-   after about 22 blocks. Until then a shorter stall is enough to make the
-   input wait at the ring limit, and a header held in that time follows the
-   rule of Longest configuration hold.
+   Block ``b + 2`` may start pass 1 only after that output has ended. Its
+   first sample, ``768 b + 1280``, shares a ring slot with sample
+   ``768 b + 3328``, which arrives about 2.5 x (3328 - 767) = 6400 cycles
+   after ``t``. Block ``b + 2`` must have finished its pass-1 loads, 480
+   cycles, by then, so the output of block ``b`` must end by ``t + 5920``,
+   and the stall is absorbed without holding ``s_axis_tready`` when
+   ``D + W`` is at most 3328.
+
+   - A stall that ends before block ``b + 1`` has finished pass 3 is
+     shorter than 3744 - 1688 = 2056 cycles, since the output starts after
+     block ``b``'s pass 3, no earlier than
+     ``t + 434 + 1 + 818 + 1 + 434 = t + 1688`` (specification, Engine
+     timing, with ``d = 1``), and ``D + W`` is below 2056 + 512 = 2568.
+   - A stall that ends later leaves the reads after it no wait, so ``W``
+     counts the waits before it. Pass 3 of block ``b + 1`` starts no
+     earlier than ``t + 1920 + 435 + 819 = t + 3174`` (specification,
+     Engine timing). By then the output without a stall has had at least
+     1350 cycles with at most 256 waits, more than its 768 reads, so the
+     waits before the stall are pass-2 load cycles, at most 256.
+
+   A stall that starts before the output's first wait, for example at its
+   first beat, is therefore absorbed up to 3328 cycles (25.6 us at
+   130 MHz, 22.2 us at 150 MHz), and a stall that starts anywhere in the
+   output up to 3328 - 256 = 3072 cycles (23.6 us at 130 MHz, 20.5 us at
+   150 MHz). Block ``b + 2``'s last sample comes at ``t + 3840``, so the
+   stall delays no block when ``D + W`` is at most 1248, which holds for
+   any stall of up to 1248 - 512 = 736 cycles (5.7 us at 130 MHz, 4.9 us
+   at 150 MHz).
+
+   After the longest absorbed stall the output of block ``b`` ends at
+   ``t + 5920``, and block ``b + 2`` starts 2080 cycles late. The engines
+   win back 1920 - 1824 = 96 cycles a block, so the backlog is gone after
+   about 22 blocks. In that time the output of each block ends at most
+   768 + 512 = 1280 cycles after the block's pass 3, and the next block
+   finishes its pass 3 at least 1636 cycles after it (specification, Engine
+   timing), so the output holds back no block. Until then a shorter stall
+   is enough to make the input wait at the ring limit, and a header held in
+   that time follows the rule of Longest configuration hold.
 
 Ring limit
-   During a longer output stall within block ``b``, the input takes samples
-   up to ``768 b + 3327``, whatever rate they are offered at, and then holds
-   ``s_axis_tready`` low until block ``b + 2`` has finished its pass-1
-   loads. The ready register counts on a transfer in every cycle in which it
-   is high. While the ring has room for exactly one more sample,
-   ``s_axis_tready`` therefore falls after every cycle in which it was high
-   and took no sample, and rises again a cycle later, so it can be low for
-   one cycle at a time and a sample offered in that cycle waits one cycle.
+   During an output stall within block ``b`` that is not absorbed, the
+   input takes samples up to ``768 b + 3327``, whatever rate they are
+   offered at, and then holds ``s_axis_tready`` low until block ``b + 2``
+   has finished its pass-1 loads. The ready register counts on a transfer
+   in every cycle in which it is high. While the ring has room for exactly
+   one more sample, ``s_axis_tready`` therefore falls after every cycle in
+   which it was high and took no sample, and rises again a cycle later, so
+   it can be low for one cycle at a time and a sample offered in that cycle
+   waits one cycle.
 
 Collisions on one resource
 --------------------------
